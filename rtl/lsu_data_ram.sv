@@ -1,0 +1,33 @@
+module lsu_data_ram (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [7:0]  write_byte_mask
+);
+
+  logic [63:0] write_bit_mask;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      write_bit_mask[i*8 +: 8] = {8{write_byte_mask[i]}};
+    end
+  end
+
+  // both ports run on the core clock
+  fakeregfile_128x64 u_macro (
+    .rclk     (clk),
+    .ren_in   (read_enable),
+    .raddr_in (read_address),
+    .rdata_out(read_data),
+    .wclk     (clk),
+    .wen_in   (write_enable),
+    .waddr_in (write_address),
+    .wdata_in (write_data),
+    .wmask_in (write_bit_mask)
+  );
+
+endmodule
