@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work. Each finding below was shown with a concrete failing case, and the
+plan was corrected, so the specification carries every fix. Runs named ``+test=NAME`` are runs of the top-level
+testbench ``hudson_lsu_tb``. The pipeline model is the cycle-by-cycle protocol model described in the
+Hudson-LSU specification, section "Protocol models".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Store S to 0x03C hits in bank 3 and misses in bank 0. Bank 3 writes, S leaves for the miss port, and a
+       younger store to 0x03C writes. The replay of S then overwrites it with older data. The load form
+       returns a younger store's data to an older load.
+     - serious
+     - A missed access never leaves the block. It is held in its lane and replayed, and a store writes all of
+       its rows or none. The miss port carries only the request for the line.
+     - the pipeline model, and ``+test=miss_order`` in the store and load forms
+   * - R2
+     - A store to a clean line released one cycle before a fill window. The fill reads the tags before the
+       dirty update, sees the line clean and overwrites the way the store has just written.
+     - serious
+     - A fill is taken only after every released access has returned its outcome, and dirty bits are flops
+       set in the write stage.
+     - the pipeline model, and ``+test=fill_race`` with a store released in each cycle before a fill to its
+       line
+   * - R3
+     - 8-byte stores at a 16-byte stride into clean resident lines give each bank a new line every cycle. The
+       two-entry tag write buffer never drains, a dirty update is dropped, and a modified line is later
+       replaced without eviction.
+     - serious
+     - Dirty bits move to a flop array in each bank (128 sets by 4 ways). The tag macros keep tags and valid
+       bits only.
+     - ``+test=store_stride``, followed by evictions of the stored lines
+   * - R4
+     - The tag macros are not cleared by reset. From an all-ones start every way is valid, the first fill
+       sends a false eviction, and a load with an all-ones tag hits. From an unknown start ``ld_valid`` is
+       unknown.
+     - serious
+     - After ``rst_n`` each bank writes all 128 sets invalid before ``req_ready`` and ``fill_ready`` rise.
+     - the four-state reset simulation, sign-off ``gatesim`` from all ones, and ``+test=reset_core`` with an
+       access in the first cycle after the sweep
+   * - R5
+     - A bank reuses the last tag result for a repeated row after a fill has replaced that way, and returns
+       the new line's bytes as the old line's.
+     - serious
+     - Tag-result reuse is removed. With dirty bits in flops it is not needed for throughput.
+     - pipeline model, which checks data across every fill
+   * - R6
+     - At 6 or 7 slots a slot written at one edge and freed at the next cannot be written again until the
+       edge after, so six slots give three accesses per cycle.
+     - serious
+     - Banks capture the slot bus at the release edge and take the release vectors a cycle later, so a freed
+       slot is written again at the release edge. A two-entry skid keeps ``req_ready`` registered.
+     - ``make bench-slots``, the stream workload at ``SLOTS`` 6 and 12
+   * - R7
+     - An in-flight check on address bits 11:6 treats disjoint rows of one line as a clash, and unit-stride
+       store streams fall to about 2.2 accesses per cycle.
+     - serious
+     - The in-flight check is removed. A block ends at release, and the bank's cancel window compares full
+       row addresses.
+     - ``+test=workload``, aligned and unaligned store streams, figure ``bench_stream_accesses_per_cycle``
+   * - R8
+     - A store and a load to one row accepted together. The load waits for the store's outcome and returns in
+       cycle 13, over the limit of 11, and a false clash costs five cycles.
+     - serious
+     - A block lasts until the older access is released. Order after a miss comes from the cancel window and
+       held lane entries.
+     - ``+test=clash``, a true and a false clash, figure ``bench_max_load_latency_cycles``
+   * - R9
+     - ``rst_n`` pulsed alone resets the core's copy of the control register, and no write sends it again. An
+       APB read of core status during a core reset returns a stale value or never completes.
+     - moderate
+     - Each reset is synchronized into the other domain, control values are sent as levels, and reads during
+       a core reset complete with reset values.
+     - ``+test=reset_core`` and ``+test=reset_apb``, each in mid-traffic with an access in the first cycle
+       after the reset
+   * - R10
+     - With bump sites as point sources 50 µm apart, the top's 2% share of IR drop scales to about 3.2% over a
+       bank from its SRAMs alone (15 mW in 7,830 µm²).
+     - serious
+     - The split is 2.5% at the top and 0.5% in each partition, and the sources are the strap segments under
+       each 16 µm bump pad. The locked limits match.
+     - sign-off ``ir`` at each level
+   * - R11
+     - At 12 slots the bus is 2,148 bits, more than the 2,100 M7 tracks across a 135 µm bank.
+     - serious
+     - ``SLOTS`` is fixed at the first synthesis, before the outline, and a count above 8 plans the crossing
+       to ``u_bank3`` again. The third copy shares ``u_req``'s pins with ``u_bank2``'s, and bus pins use M3
+       and M5.
+     - top-level global routing with no overflow, and the floorplan check in CI
+   * - R12
+     - SDFHx1 at SS costs 130 to 165 ps, not 100, and paths between partitions lose about 30 ps of clock
+       derate. Both ECOs add a gate level inside the release loop, which cannot be resynthesized then.
+     - moderate
+     - The budget is taken from the Liberty figures, and the release loop closes with at least 100 ps of
+       slack kept for the ECO terms.
+     - sign-off ``slack`` on the routed release loop, and the ECO revision's sign-off
+   * - R13
+     - Sign-off allows 1.5 times ``cells``, and ``cells`` is locked at twice the plan, so three times the
+       plan passes.
+     - moderate
+     - No change. The limit is a ceiling at twice each level's estimate, because synthesis settings alone
+       move the count by half. ``SLOTS`` steers the size, and the project's own count holds it to the planned cells.
+     - the project's cell count per level at each synthesis, recorded in runs/
+   * - R14
+     - Sign-off adds 1.5 mW to each SRAM on top of the kit Liberty's clock-pin energy (about 6.3 mW for a
+       data macro at 900 MHz), so the IR check no longer measures the stated load.
+     - moderate
+     - The views used for power are derived by a committed script with the placeholder energies removed, so
+       1.5 mW is each SRAM's whole power.
+     - sign-off ``power`` report, with 15 mW of macro power per bank
