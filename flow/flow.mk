@@ -1,0 +1,98 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+FLOW_OUT := $(BUILD)/flow
+FLOW_LEVELS := lsu_bank lsu_req hudson_lsu
+
+NETLIST_lsu_bank ?= $(BUILD)/synth/lsu_bank/lsu_bank.v
+NETLIST_lsu_req ?= $(BUILD)/synth/lsu_req/lsu_req.v
+NETLIST_hudson_lsu ?= $(BUILD)/synth/hudson_lsu/hudson_lsu.v
+
+# the flow's constraints, and the same without the port drivers for the partitions' timing views
+SDC_lsu_bank ?= constraints/lsu_bank.sdc constraints/port_drivers.sdc
+SDC_lsu_req ?= constraints/lsu_req.sdc constraints/port_drivers.sdc
+SDC_hudson_lsu ?= constraints/hudson_lsu.sdc constraints/port_drivers.sdc
+MODEL_SDC_lsu_bank ?= constraints/lsu_bank.sdc
+MODEL_SDC_lsu_req ?= constraints/lsu_req.sdc
+
+# partitions seen from above: abstracts after the floorplan, timing views after placement
+BLOCK_LEFS_lsu_req := $(FLOW_OUT)/lsu_bank/lsu_bank.lef
+BLOCK_LEFS_hudson_lsu := $(FLOW_OUT)/lsu_bank/lsu_bank.lef $(FLOW_OUT)/lsu_req/lsu_req.lef
+BLOCK_LIBS_hudson_lsu := $(FLOW_OUT)/lsu_bank/lsu_bank_@CORNER@.lib $(FLOW_OUT)/lsu_req/lsu_req_@CORNER@.lib
+
+FLOORPLAN_SCRIPTS := $(addprefix flow/,read_lef.tcl read_liberty.tcl top_outline.tcl floorplan.tcl \
+  scan_swap.tcl pins.tcl macro_row.tcl top_blocks.tcl pdn_partition.tcl pdn_top.tcl)
+PLACE_SCRIPTS := $(addprefix flow/,read_liberty.tcl top_outline.tcl place.tcl)
+MODEL_SCRIPTS := $(addprefix flow/,read_liberty.tcl model.tcl)
+IMAGE_SCRIPTS := $(addprefix flow/,read_lef.tcl image.tcl)
+
+STAGE = flow/stage.sh
+PNR_RUN = $(if $(PNR_CMD),$(PNR_CMD),$(error PNR_CMD is not set; the tool settings in tools/ define it))
+
+.PHONY: $(foreach level,$(FLOW_LEVELS),floorplan-$(level) place-$(level) model-$(level) image-$(level) check-floorplan-$(level))
+.PHONY: floorplan images check-floorplan-bad-case
+
+floorplan-lsu_req: floorplan-lsu_bank
+floorplan-hudson_lsu: model-lsu_bank model-lsu_req
+
+define flow_level
+floorplan-$(1):
+	@LSU_MODE=layout THREADS=$(THREADS) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  NETLIST=$$(NETLIST_$(1)) SDC="$$(SDC_$(1))" BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" \
+	  $$(STAGE) $$(FLOW_OUT)/$(1)/floorplan.sha256 \
+	  "$$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOORPLAN_SCRIPTS) flow/$(1).tcl $$(BLOCK_LEFS_$(1)) $$(subst @CORNER@,ss,$$(BLOCK_LIBS_$(1)))" \
+	  "$$(FLOW_OUT)/$(1)/floorplan.odb $$(FLOW_OUT)/$(1)/floorplan.def" \
+	  $$(PNR_RUN) flow/floorplan.tcl
+
+place-$(1): floorplan-$(1)
+	@LSU_MODE=layout THREADS=$(THREADS) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  SDC="$$(SDC_$(1))" BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" \
+	  $$(STAGE) $$(FLOW_OUT)/$(1)/place.sha256 \
+	  "$$(FLOW_OUT)/$(1)/floorplan.odb $$(SDC_$(1)) $(PLACE_SCRIPTS) flow/$(1).tcl $$(subst @CORNER@,ss,$$(BLOCK_LIBS_$(1)))" \
+	  "$$(FLOW_OUT)/$(1)/place.odb $$(FLOW_OUT)/$(1)/place.def" \
+	  $$(PNR_RUN) flow/place.tcl
+
+image-$(1): place-$(1)
+	@LEVEL=$(1) DEF=$$(FLOW_OUT)/$(1)/place.def IMAGE=doc/images/$(1)_place.png FLOW_DIR=flow \
+	  PLATFORM_DIR=$$(PLATFORM_DIR) BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
+	  $$(STAGE) $$(FLOW_OUT)/$(1)/image.sha256 \
+	  "$$(FLOW_OUT)/$(1)/place.def $(IMAGE_SCRIPTS) $$(BLOCK_LEFS_$(1))" \
+	  "doc/images/$(1)_place.png" \
+	  sh -c 'mkdir -p doc/images && exec $$(OPENROAD) -exit -no_init -threads 1 flow/image.tcl'
+
+check-floorplan-$(1): place-$(1)
+	@LEVEL=$(1) DEF=$$(FLOW_OUT)/$(1)/place.def OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" $$(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# timing views of a placed partition at the three corners that sign-off reads, each in a
+# session of its own
+define flow_model
+model-$(1): place-$(1)
+	@for corner in SS TT FF; do \
+	  LSU_MODE=layout THREADS=$(THREADS) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) CORNER=$$$$corner \
+	    MODEL_SDC="$$(MODEL_SDC_$(1))" \
+	    $$(STAGE) $$(FLOW_OUT)/$(1)/model_$$$$corner.sha256 \
+	    "$$(FLOW_OUT)/$(1)/place.odb $$(MODEL_SDC_$(1)) $(MODEL_SCRIPTS)" \
+	    "$$(FLOW_OUT)/$(1)/$(1)_$$$$(echo $$$$corner | tr A-Z a-z).lib" \
+	    $$(PNR_RUN) flow/model.tcl || exit 1; \
+	done
+endef
+$(foreach level,lsu_bank lsu_req,$(eval $(call flow_model,$(level))))
+
+floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
+place: $(foreach level,$(FLOW_LEVELS),place-$(level))
+images: $(foreach level,$(FLOW_LEVELS),image-$(level))
+
+check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
+
+# the check must fail on a layout and settings that break every rule it holds
+check-floorplan-bad-case:
+	@if LEVEL=lsu_bank DEF=tests/cases/check_floorplan/bad_lsu_bank.def SETTINGS_DIR=tests/cases/check_floorplan \
+	  FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl \
+	  > $(FLOW_OUT)/check_floorplan_bad_case.log 2>&1; then \
+	  echo "check_floorplan passed a layout that breaks its rules"; exit 1; \
+	fi
+	@grep "^check_floorplan lsu_bank: [0-9]* failures" $(FLOW_OUT)/check_floorplan_bad_case.log || \
+	  { echo "check_floorplan did not run to its end on the bad case"; tail -5 $(FLOW_OUT)/check_floorplan_bad_case.log; exit 1; }

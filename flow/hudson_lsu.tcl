@@ -1,0 +1,45 @@
+# hudson_lsu: an L whose notch at the lower left holds the vector register file
+# The die is a polygon, so the notch has no rows and its edges take pins like the outer ones.
+# A rectangle with a blockage over the notch would leave the request and result pins inside
+# the die, away from its edge. The placer still spreads over the bounding box, so the notch
+# gets a placement blockage as well.
+
+set core_margin 1.08
+set die_area [list $notch_x 0 $top_width 0 $top_width $top_height 0 $top_height 0 $notch_y $notch_x $notch_y]
+set core_area [list \
+  [um [expr {$notch_x + $core_margin}]] $core_margin \
+  [um [expr {$top_width - $core_margin}]] $core_margin \
+  [um [expr {$top_width - $core_margin}]] [um [expr {$top_height - $core_margin}]] \
+  $core_margin [um [expr {$top_height - $core_margin}]] \
+  $core_margin [um [expr {$notch_y + $core_margin}]] \
+  [um [expr {$notch_x + $core_margin}]] [um [expr {$notch_y + $core_margin}]]]
+
+set place_density 0.60
+set min_routing_layer M2
+set max_routing_layer M7
+set scan_chains 8
+set pdn_script pdn_top.tcl
+set block_placement top_blocks.tcl
+
+# the top's own registers: results by the notch, fill, evict and miss by the outer edge
+set region_cells [list res $res_box {u_result.*} fill $fill_box {u_fill.* u_miss.*}]
+
+# pins on the notch edges, the outer long edge and the far short edge
+set extra_pin_edges [dict create notch_h [list h $notch_y 1] notch_v [list v $notch_x 1]]
+set level_x 0
+set level_y 0
+set aligned_pins {}
+foreach port {req_valid req_ready req_addr req_size req_store req_wdata req_id} {
+  lappend aligned_pins [list notch_h lsu_req u_req $port $port 0]
+}
+foreach port {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr pclk presetn} {
+  lappend aligned_pins [list left lsu_req u_req $port $port 0]
+}
+lappend aligned_pins [list left lsu_req u_req scan_in scan_in 8]
+lappend aligned_pins [list left lsu_req u_req scan_out scan_out 8]
+
+set strip_bottom [um [expr {$top_bottom_margin + 1.0}]]
+set pin_rules [list \
+  [list notch_v $strip_bottom [um [expr {$notch_y - 1.0}]] {M4 M6} {ld_valid* ld_id* ld_data*}] \
+  [list right $strip_bottom [um [expr {$req_y - 1.0}]] {M4 M6} {miss_* fill_* evict_*}] \
+  [list left [um [expr {$notch_y + 1.0}]] [um [expr {$top_height - 1.0}]] {M4 M6} {clk rst_n scan_en scan_in* scan_out*}]]

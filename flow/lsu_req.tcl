@@ -1,0 +1,42 @@
+# lsu_req: the strip across the upper arm, between u_bank0 and u_bank1 above and the notch,
+# u_bank2 and the fill strip below
+
+set die_area [list 0 0 $req_width $req_height]
+set core_margin 1.08
+set core_area [list $core_margin $core_margin [um [expr {$req_width - $core_margin}]] [um [expr {$req_height - $core_margin}]]]
+
+set utilization_target 52
+set place_density 0.62
+set min_routing_layer M2
+set max_routing_layer M6
+set scan_chains 32
+set pdn_script pdn_partition.tcl
+set abstract 1
+
+# bank pins face each bank's bus edge: copies 0 and 1 up into u_bank0 and u_bank1, copy 2
+# down into u_bank2, whose pins u_bank3 shares, so u_bank3's own controls sit beside them
+set level_x $req_x
+set level_y $req_y
+set aligned_pins {}
+foreach {bank edge copy} {u_bank0 top 0 u_bank1 top 1 u_bank2 bottom 2 u_bank3 bottom {}} {
+  set lane [string index $bank end]
+  if {$copy ne ""} {
+    lappend aligned_pins [list $edge lsu_bank $bank slot_bus_$copy slot_bus 0]
+    lappend aligned_pins [list $edge lsu_bank $bank slot_new_$copy slot_new 0]
+  }
+  lappend aligned_pins [list $edge lsu_bank $bank rel_bank rel "$lane*WIDTH"]
+  lappend aligned_pins [list $edge lsu_bank $bank rel_replay rel_replay $lane]
+  foreach status {out_served out_complete out_miss out_row1} {
+    lappend aligned_pins [list $edge lsu_bank $bank $status $status "$lane*WIDTH"]
+  }
+  lappend aligned_pins [list $edge lsu_bank $bank bank_ready bank_ready $lane]
+}
+
+# request ports over the notch, fill and miss over the fill strip, APB, scan and clocks on the
+# far short edge
+set notch_end [um [expr {$notch_x - $req_x - 1.0}]]
+set fill_start [um [expr {$fill_x - $req_x}]]
+set pin_rules [list \
+  [list bottom 1.0 $notch_end {M3 M5} {req_valid* req_ready* req_store* req_size* req_id* req_addr* req_wdata*}] \
+  [list bottom $fill_start [um [expr {$req_width - 1.0}]] {M3 M5} {fill_* mreq_*}] \
+  [list left 1.0 [um [expr {$req_height - 1.0}]] {M4 M6} {clk pclk rst_n presetn scan_en scan_in* scan_out* apb_*}]]

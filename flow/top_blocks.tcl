@@ -1,0 +1,71 @@
+# partitions at their planned places
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![info exists block_x([$inst getName])]} {
+    error "top_blocks: [$inst getName] has no planned place"
+  }
+}
+foreach instance [lsort [array names block_x]] {
+  place_macro -macro_name $instance -location [list $block_x($instance) $block_y($instance)] \
+    -orientation $block_orient($instance) -exact
+  [$block findInst $instance] setPlacementStatus FIRM
+}
+
+# The placer spreads cells over the die's bounding box, so the notch also gets a blockage.
+odb::dbBlockage_create $block 0 0 [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}]
+
+# the top's own registers are held in their strips, and their logic may join them there
+foreach {name box patterns} $region_cells {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "top_blocks: no cell matches $patterns for the $name strip"
+  }
+
+  # two levels of logic that feeds only the strip's registers join them
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set sinks 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            incr sinks
+            if {[[$load getInst] getGroup] ne $group} {
+              incr outside
+            }
+          }
+        }
+        if {[llength [[$iterm getNet] getBTerms]] > 0} {
+          incr outside
+        }
+      }
+      if {$sinks > 0 && $outside == 0} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  puts "top_blocks: $members cells in the $name strip"
+}
