@@ -1,0 +1,1681 @@
+`timescale 1ns/1ps
+
+module hudson_lsu_tb;
+
+  import lsu_reference::*;
+
+  localparam int CHAINS = 104;
+  localparam int SWEEP_CYCLES = 128;
+  localparam int SWEEP_LIMIT = 140;
+  localparam int HIT_LATENCY = 8;
+  localparam int LATENCY_LIMIT = 11;
+  localparam int WINDOW_CYCLES = 1000;
+  localparam int WATCHDOG_CYCLES = 100000;
+  localparam realtime PCLK_PERIOD = 10.0;
+
+  // a reset at the pin reaches the outputs through synchronizers, so outputs are judged from then on
+  localparam int CORE_RESET_GRACE = 8;
+  localparam int APB_RESET_GRACE = 4;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] ACCESSES = 12'h008;
+  localparam logic [11:0] MISSES = 12'h00C;
+
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  logic scan_en;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
+
+  logic [3:0] req_valid;
+  logic [3:0] req_ready;
+  logic [159:0] req_addr;
+  logic [7:0] req_size;
+  logic [3:0] req_store;
+  logic [255:0] req_wdata;
+  logic [31:0] req_id;
+
+  logic [3:0] ld_valid;
+  logic [255:0] ld_data;
+  logic [31:0] ld_id;
+
+  logic miss_valid;
+  logic miss_ready;
+  logic [39:0] miss_addr;
+  logic [1:0] miss_size;
+  logic miss_store;
+  logic [7:0] miss_id;
+  logic [1:0] miss_port;
+  logic [1:0] miss_lines;
+
+  logic fill_valid;
+  logic fill_ready;
+  logic [39:6] fill_addr;
+  logic [1:0] fill_way;
+  logic [511:0] fill_data;
+
+  logic evict_valid;
+  logic evict_ready;
+  logic [39:6] evict_addr;
+  logic [511:0] evict_data;
+
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  hudson_lsu dut (.*);
+
+  // clocks
+  real period_ns;
+  realtime clk_high;
+  realtime clk_low;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    clk_high = real'($rtoi(period_ns * 500.0)) / 1000.0;
+    clk_low = period_ns - clk_high;
+    clk = 1'b0;
+    forever begin
+      #(clk_low) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    forever begin
+      #(PCLK_PERIOD / 2) pclk = ~pclk;
+    end
+  end
+
+  // bench state
+  typedef struct {
+    address_t    address;
+    logic [1:0]  size;
+    logic        store;
+    logic [63:0] data;
+    int          expect_latency;
+    logic        measured;
+  } request_t;
+
+  typedef struct {
+    line_t      line;
+    logic [1:0] way;
+  } fill_t;
+
+  typedef enum int {CORE_RUN, CORE_GRACE, CORE_HELD, CORE_SWEEP} core_state_t;
+
+  bit started = 1'b0;
+  logic trace;
+  longint cycle;
+  int errors;
+  string test_name;
+  int seed;
+  scoreboard board;
+
+  core_state_t core_state;
+  logic initial_reset;
+  int low_cycles;
+  int since_release;
+  int fill_ready_wait;
+  longint first_ready_edge;
+  int sweep_length;
+
+  request_t port_queue [PORTS][$];
+  request_t current [PORTS];
+  logic [7:0] current_id [PORTS];
+  logic presenting [PORTS];
+  logic [7:0] next_id [PORTS];
+  longint last_accept_edge [PORTS];
+  logic first_cycle_accepted [PORTS];
+  longint accepted_total;
+  int valid_percent;
+  logic idle_junk;
+  int expect_latency [PORTS][logic [7:0]];
+  logic measured [PORTS][logic [7:0]];
+  int max_latency;
+  int measured_loads;
+
+  int miss_ready_percent;
+  logic miss_waiting;
+  logic [54:0] miss_saved;
+  longint misses_seen;
+  longint misses_since_reset;
+
+  int evict_ready_percent;
+  logic evict_waiting;
+  logic [545:0] evict_saved;
+  longint evictions_seen;
+  int evicted_lines [line_t];
+  int potential_victims [line_t];
+
+  fill_t fill_queue [$];
+  fill_t fill_current;
+  logic fill_presenting;
+  logic fill_outstanding;
+  logic fill_installed;
+  longint fill_accept_edge;
+  longint fill_accept_evictions;
+  logic fill_accept_evict_busy;
+  int fills_allowed;
+  int fill_delay_max;
+  int fill_delay_left;
+  longint fills_accepted;
+  longint redundant_fills;
+  int way_hint [line_t];
+  logic [33:0] shadow_line [SETS][WAYS];
+  logic shadow_valid [SETS][WAYS];
+  longint present_since [line_t];
+  logic stored_lines [line_t];
+  longint activity_edge;
+
+  logic apb_checking;
+  int apb_low_cycles;
+
+  real lowest_rate;
+  logic rate_measured;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    errors++;
+    if (errors >= 8) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic init_state();
+    board = new();
+    cycle = 0;
+    errors = 0;
+    core_state = CORE_GRACE;
+    initial_reset = 1'b1;
+    low_cycles = 0;
+    since_release = 0;
+    fill_ready_wait = 0;
+    first_ready_edge = 0;
+    sweep_length = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].delete();
+      presenting[p] = 1'b0;
+      next_id[p] = 8'(p * 64);
+      last_accept_edge[p] = 0;
+      first_cycle_accepted[p] = 1'b0;
+      expect_latency[p].delete();
+      measured[p].delete();
+    end
+    accepted_total = 0;
+    valid_percent = 100;
+    idle_junk = 1'b0;
+    max_latency = 0;
+    measured_loads = 0;
+    miss_ready_percent = 100;
+    miss_waiting = 1'b0;
+    misses_seen = 0;
+    misses_since_reset = 0;
+    evict_ready_percent = 100;
+    evict_waiting = 1'b0;
+    evictions_seen = 0;
+    fill_queue.delete();
+    fill_presenting = 1'b0;
+    fill_outstanding = 1'b0;
+    fill_installed = 1'b0;
+    fill_accept_edge = 0;
+    fills_allowed = -1;
+    fill_delay_max = 0;
+    fill_delay_left = 0;
+    fills_accepted = 0;
+    redundant_fills = 0;
+    fill_accept_evictions = 0;
+    fill_accept_evict_busy = 1'b0;
+    clear_shadow();
+    activity_edge = 0;
+    apb_checking = 1'b0;
+    apb_low_cycles = 0;
+    lowest_rate = 4.0;
+    rate_measured = 1'b0;
+
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    req_valid = '0;
+    req_addr = '0;
+    req_size = '0;
+    req_store = '0;
+    req_wdata = '0;
+    req_id = '0;
+    miss_ready = 1'b0;
+    fill_valid = 1'b0;
+    fill_addr = '0;
+    fill_way = '0;
+    fill_data = '0;
+    evict_ready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+  endtask
+
+  function automatic void clear_shadow();
+    for (int s = 0; s < SETS; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        shadow_line[s][w] = '0;
+        shadow_valid[s][w] = 1'b0;
+      end
+    end
+    present_since.delete();
+    potential_victims.delete();
+    stored_lines.delete();
+    evicted_lines.delete();
+  endfunction
+
+  function automatic int way_of(line_t line);
+    for (int w = 0; w < WAYS; w++) begin
+      if (shadow_valid[set_of_line(line)][w] && shadow_line[set_of_line(line)][w] == line) begin
+        return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [63:0] random64();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  // core reset
+  function automatic void discard_core_state();
+    board.core_reset();
+    clear_shadow();
+    fill_queue.delete();
+    fill_presenting = 1'b0;
+    fill_outstanding = 1'b0;
+    miss_waiting = 1'b0;
+    evict_waiting = 1'b0;
+    misses_since_reset = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      expect_latency[p].delete();
+      measured[p].delete();
+    end
+  endfunction
+
+  function automatic void track_core_reset();
+    if (!rst_n) begin
+      low_cycles++;
+      since_release = 0;
+      if (core_state != CORE_HELD && low_cycles < CORE_RESET_GRACE) begin
+        core_state = CORE_GRACE;
+      end else begin
+        if (core_state != CORE_HELD) begin
+          discard_core_state();
+          initial_reset = 1'b0;
+          for (int p = 0; p < PORTS; p++) begin
+            first_cycle_accepted[p] = 1'b0;
+          end
+        end
+        core_state = CORE_HELD;
+      end
+    end else begin
+      low_cycles = 0;
+      if (core_state == CORE_GRACE) begin
+        core_state = CORE_RUN;
+      end
+      if (core_state == CORE_HELD) begin
+        core_state = CORE_SWEEP;
+      end
+    end
+
+    if (core_state == CORE_HELD || core_state == CORE_SWEEP) begin
+      if (ld_valid != 4'd0 || miss_valid || evict_valid) begin
+        fail($sformatf("valid output in core reset or tag sweep: ld_valid %b miss_valid %b evict_valid %b",
+                       ld_valid, miss_valid, evict_valid));
+      end
+    end
+
+    if (core_state == CORE_HELD) begin
+      if (req_ready != 4'd0 || fill_ready) begin
+        fail($sformatf("req_ready %b fill_ready %b while rst_n is low", req_ready, fill_ready));
+      end
+    end
+
+    if (core_state == CORE_SWEEP) begin
+      since_release++;
+      if (req_ready != 4'd0) begin
+        if (since_release <= SWEEP_CYCLES || since_release > SWEEP_LIMIT) begin
+          fail($sformatf("req_ready rose %0d cycles after rst_n, the tag sweep takes %0d", since_release, SWEEP_CYCLES));
+        end
+        if (req_ready != 4'hf) begin
+          fail($sformatf("req_ready %b after the tag sweep, every port is empty", req_ready));
+        end
+        sweep_length = since_release;
+        first_ready_edge = cycle + 1;
+        fill_ready_wait = 8;
+        core_state = CORE_RUN;
+      end else if (since_release > SWEEP_LIMIT) begin
+        fail("req_ready never rose after rst_n");
+        since_release = 0;
+      end
+      if (fill_ready && since_release <= SWEEP_CYCLES) begin
+        fail($sformatf("fill_ready rose %0d cycles after rst_n, during the tag sweep", since_release));
+      end
+    end
+
+    if (core_state == CORE_RUN && fill_ready_wait > 0) begin
+      if (fill_ready) begin
+        fill_ready_wait = 0;
+      end else begin
+        fill_ready_wait--;
+        if (fill_ready_wait == 0) begin
+          fail("fill_ready still low 8 cycles after req_ready rose");
+        end
+      end
+    end
+  endfunction
+
+  // load results
+  function automatic void watch_results();
+    access_t access;
+    string message;
+    logic [7:0] id;
+    logic [63:0] data;
+    int latency;
+    for (int p = 0; p < PORTS; p++) begin
+      id = ld_id[8*p +: 8];
+      data = ld_data[64*p +: 64];
+      if (initial_reset) begin
+        continue;
+      end
+      if (!ld_valid[p]) begin
+        if (id != 8'd0 || data != 64'd0) begin
+          fail($sformatf("ld_data[%0d] %016h ld_id[%0d] %02h while ld_valid is low", p, data, p, id));
+        end
+      end else if (core_state == CORE_RUN || core_state == CORE_GRACE) begin
+        activity_edge = cycle;
+        message = board.result(p, id, data, cycle + 1, access);
+        if (trace) begin
+          $display("%0d result port %0d id %02h data %016h", cycle + 1, p, id, data);
+        end
+        if (message != "") begin
+          fail(message);
+        end
+        latency = access.latency;
+        if (expect_latency[p].exists(id)) begin
+          if (expect_latency[p][id] != 0 && latency != expect_latency[p][id]) begin
+            fail($sformatf("load port %0d id %02h addr %010h: latency %0d, expected %0d",
+                           p, id, access.address, latency, expect_latency[p][id]));
+          end
+          if (measured[p][id]) begin
+            measured_loads++;
+            if (latency > max_latency) begin
+              max_latency = latency;
+            end
+            if (latency > LATENCY_LIMIT) begin
+              fail($sformatf("load port %0d id %02h: latency %0d over the limit of %0d",
+                             p, id, latency, LATENCY_LIMIT));
+            end
+          end
+          expect_latency[p].delete(id);
+          measured[p].delete(id);
+        end
+      end
+    end
+  endfunction
+
+  // miss port, answered by the bench's miss handler
+  function automatic void handle_miss();
+    access_t access;
+    line_t line;
+    if (!board.find_recent(miss_port, miss_id, miss_addr, miss_size, miss_store, access)) begin
+      fail($sformatf("replay request port %0d id %02h addr %010h size %0d store %b names no access of that port",
+                     miss_port, miss_id, miss_addr, miss_size, miss_store));
+      return;
+    end
+    if (miss_lines == 2'b00) begin
+      fail("replay request names no line");
+    end
+    if (miss_lines[1] && !crosses_line(access.address, access.size)) begin
+      fail($sformatf("replay request names the next line of %010h size %0d, which the access does not use",
+                     access.address, access.size));
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (miss_lines[k]) begin
+        line = line_of(access.address) + line_t'(k);
+        if (way_of(line) >= 0 && present_since.exists(line) && present_since[line] < access.accepted) begin
+          fail($sformatf("replay request for line %09h, present since cycle %0d, before the access at %0d",
+                         line, present_since[line], access.accepted));
+        end
+        fill_queue.push_back('{line: line, way: choose_way(line)});
+      end
+    end
+    misses_seen++;
+    misses_since_reset++;
+    if (trace) begin
+      $display("%0d miss port %0d id %02h addr %010h lines %b", cycle + 1, miss_port, miss_id, miss_addr, miss_lines);
+    end
+  endfunction
+
+  function automatic logic [1:0] choose_way(line_t line);
+    if (way_hint.exists(line)) begin
+      return 2'(way_hint[line]);
+    end
+    return 2'($urandom_range(3));
+  endfunction
+
+  function automatic void serve_misses();
+    logic ready;
+    logic [54:0] payload;
+    ready = ($urandom_range(99) < miss_ready_percent);
+    miss_ready = ready;
+    payload = {miss_addr, miss_size, miss_store, miss_id, miss_port, miss_lines};
+    if (miss_valid) begin
+      activity_edge = cycle;
+      if (miss_waiting && payload != miss_saved && core_state == CORE_RUN) begin
+        fail("miss payload changed while miss_valid waited for miss_ready");
+      end
+      if (ready) begin
+        if (!initial_reset && (core_state == CORE_RUN || core_state == CORE_GRACE)) begin
+          handle_miss();
+        end
+        miss_waiting = 1'b0;
+      end else begin
+        miss_waiting = 1'b1;
+        miss_saved = payload;
+      end
+    end else begin
+      if (miss_waiting && core_state == CORE_RUN) begin
+        fail("miss_valid fell before miss_ready");
+      end
+      miss_waiting = 1'b0;
+      if (payload != 55'd0 && !initial_reset) begin
+        fail($sformatf("miss payload %014h while miss_valid is low", payload));
+      end
+    end
+  endfunction
+
+  // evictions
+  function automatic void handle_evict();
+    line_t line;
+    line = evict_addr;
+    if (!potential_victims.exists(line)) begin
+      fail($sformatf("eviction of line %09h, which no fill replaced", line));
+    end else begin
+      potential_victims[line]--;
+      if (potential_victims[line] == 0) begin
+        potential_victims.delete(line);
+      end
+    end
+    board.next_level.write_line(line, evict_data);
+    if (trace) begin
+      $display("%0d evict line %09h", cycle + 1, line);
+    end
+    evictions_seen++;
+    if (evicted_lines.exists(line)) begin
+      evicted_lines[line]++;
+    end else begin
+      evicted_lines[line] = 1;
+    end
+  endfunction
+
+  function automatic void serve_evictions();
+    logic ready;
+    ready = ($urandom_range(99) < evict_ready_percent);
+    evict_ready = ready;
+    if (evict_valid) begin
+      activity_edge = cycle;
+      if (evict_waiting && {evict_addr, evict_data} != evict_saved && core_state == CORE_RUN) begin
+        fail("evict payload changed while evict_valid waited for evict_ready");
+      end
+      if (ready) begin
+        if (!initial_reset && (core_state == CORE_RUN || core_state == CORE_GRACE)) begin
+          handle_evict();
+        end
+        evict_waiting = 1'b0;
+      end else begin
+        evict_waiting = 1'b1;
+        evict_saved = {evict_addr, evict_data};
+      end
+    end else begin
+      if (evict_waiting && core_state == CORE_RUN) begin
+        fail("evict_valid fell before evict_ready");
+      end
+      evict_waiting = 1'b0;
+      if ((evict_addr != '0 || evict_data != '0) && !initial_reset) begin
+        fail("evict payload not zero while evict_valid is low");
+      end
+    end
+  endfunction
+
+  function automatic void accept_fill();
+    logic [6:0] set;
+    int present;
+    set = set_of_line(fill_current.line);
+    present = way_of(fill_current.line);
+    if (present >= 0) begin
+      fill_installed = 1'b0;
+      redundant_fills++;
+    end else begin
+      if (shadow_valid[set][fill_current.way]) begin
+        if (potential_victims.exists(shadow_line[set][fill_current.way])) begin
+          potential_victims[shadow_line[set][fill_current.way]]++;
+        end else begin
+          potential_victims[shadow_line[set][fill_current.way]] = 1;
+        end
+        present_since.delete(shadow_line[set][fill_current.way]);
+      end
+      shadow_line[set][fill_current.way] = fill_current.line;
+      shadow_valid[set][fill_current.way] = 1'b1;
+      fill_installed = 1'b1;
+    end
+    fill_outstanding = 1'b1;
+    fill_accept_edge = cycle + 1;
+    fill_accept_evictions = evictions_seen;
+    fill_accept_evict_busy = evict_valid;
+    if (trace) begin
+      $display("%0d fill line %09h way %0d%s", cycle + 1, fill_current.line, fill_current.way,
+               present >= 0 ? " (present)" : "");
+    end
+    fills_accepted++;
+  endfunction
+
+  // one fill at a time, and never one of a line whose eviction waits, so fill data is never stale
+  function automatic void drive_fills();
+    logic evicted_since;
+    evicted_since = evict_valid && (!fill_accept_evict_busy || evictions_seen > fill_accept_evictions);
+    if (fill_outstanding && cycle > fill_accept_edge && ((fill_ready && !evict_valid) || evicted_since)) begin
+      fill_outstanding = 1'b0;
+      if (fill_installed) begin
+        present_since[fill_current.line] = cycle;
+      end
+      fill_delay_left = (fill_delay_max > 0) ? $urandom_range(fill_delay_max) : 0;
+    end
+    if (!fill_presenting && !fill_outstanding && fill_queue.size() > 0 && fills_allowed != 0
+        && core_state == CORE_RUN && !(evict_valid && evict_addr == fill_queue[0].line)) begin
+      if (fill_delay_left > 0) begin
+        fill_delay_left--;
+      end else begin
+        fill_current = fill_queue.pop_front();
+        fill_presenting = 1'b1;
+        if (fills_allowed > 0) begin
+          fills_allowed--;
+        end
+        fill_addr = fill_current.line;
+        fill_way = fill_current.way;
+        fill_data = board.next_level.read_line(fill_current.line);
+      end
+    end
+    fill_valid = fill_presenting;
+    if (!fill_presenting) begin
+      fill_addr = idle_junk ? 34'({$urandom(), $urandom()}) : '0;
+      fill_way = idle_junk ? 2'($urandom()) : '0;
+      fill_data = idle_junk ? {16{$urandom()}} : '0;
+    end
+    if (fill_presenting && fill_ready) begin
+      activity_edge = cycle;
+      accept_fill();
+      fill_presenting = 1'b0;
+    end
+  endfunction
+
+  function automatic logic [7:0] allocate_id(int p);
+    logic [7:0] id;
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      id = next_id[p];
+      next_id[p] = next_id[p] + 8'd1;
+      if (!board.load_outstanding(p, id)) begin
+        return id;
+      end
+    end
+    fail($sformatf("port %0d has 256 loads outstanding", p));
+    return id;
+  endfunction
+
+  function automatic void drive_requests();
+    access_t access;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!presenting[p] && port_queue[p].size() > 0 && !initial_reset && $urandom_range(99) < valid_percent) begin
+        current[p] = port_queue[p].pop_front();
+        current_id[p] = allocate_id(p);
+        presenting[p] = 1'b1;
+      end
+      req_valid[p] = presenting[p];
+      if (presenting[p]) begin
+        req_addr[40*p +: 40] = current[p].address;
+        req_size[2*p +: 2] = current[p].size;
+        req_store[p] = current[p].store;
+        req_wdata[64*p +: 64] = current[p].store ? current[p].data : (idle_junk ? random64() : 64'd0);
+        req_id[8*p +: 8] = current_id[p];
+      end else begin
+        req_addr[40*p +: 40] = idle_junk ? 40'(random64()) : 40'd0;
+        req_size[2*p +: 2] = idle_junk ? 2'($urandom()) : 2'd0;
+        req_store[p] = idle_junk ? 1'($urandom()) : 1'b0;
+        req_wdata[64*p +: 64] = idle_junk ? random64() : 64'd0;
+        req_id[8*p +: 8] = idle_junk ? 8'($urandom()) : 8'd0;
+      end
+      if (presenting[p] && req_ready[p]) begin
+        access.address = current[p].address;
+        access.size = current[p].size;
+        access.store = current[p].store;
+        access.data = current[p].data;
+        access.id = current_id[p];
+        access.accepted = cycle + 1;
+        access.latency = 0;
+        board.accept(p, access);
+        if (trace) begin
+          $display("%0d accept port %0d id %02h %s addr %010h size %0d data %016h expected %016h", cycle + 1, p,
+                   access.id, access.store ? "store" : "load ", access.address, access_bytes(access.size),
+                   access.data, access.expected);
+        end
+        if (!current[p].store) begin
+          expect_latency[p][current_id[p]] = current[p].expect_latency;
+          measured[p][current_id[p]] = current[p].measured;
+        end else begin
+          stored_lines[line_of(current[p].address)] = 1'b1;
+          stored_lines[line_of(last_byte(current[p].address, current[p].size))] = 1'b1;
+        end
+        last_accept_edge[p] = cycle + 1;
+        if (cycle + 1 == first_ready_edge) begin
+          first_cycle_accepted[p] = 1'b1;
+        end
+        activity_edge = cycle;
+        accepted_total++;
+        presenting[p] = 1'b0;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (started) begin
+      cycle++;
+      if (cycle > WATCHDOG_CYCLES) begin
+        fail("watchdog: the run did not finish");
+        $finish;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (started) begin
+      track_core_reset();
+      watch_results();
+      serve_misses();
+      serve_evictions();
+      drive_fills();
+      drive_requests();
+    end
+  end
+
+  // APB checks, sampled just before the rising edge of pclk
+  always begin
+    @(negedge pclk);
+    #(PCLK_PERIOD / 2 - 1.0);
+    if (started) begin
+      if (!presetn) begin
+        apb_low_cycles++;
+        if (apb_low_cycles >= APB_RESET_GRACE) begin
+          apb_checking = 1'b1;
+        end
+      end else begin
+        apb_low_cycles = 0;
+      end
+      if (apb_checking) begin
+        if (!(apb_psel && apb_penable && apb_pready && !apb_pwrite) && apb_prdata != 32'd0) begin
+          fail($sformatf("apb_prdata %08h outside a completing read", apb_prdata));
+        end
+        if (!(apb_psel && apb_penable && apb_pready) && apb_pslverr) begin
+          fail("apb_pslverr outside a completing transfer");
+        end
+        if (apb_low_cycles >= APB_RESET_GRACE && apb_psel && apb_penable && apb_pready) begin
+          fail("apb_pready during the APB reset");
+        end
+      end
+    end
+  end
+
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic error, input logic immediate = 1'b0);
+    int waited;
+    if (!immediate) begin
+      @(negedge pclk);
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    rdata = '0;
+    error = 1'b0;
+    forever begin
+      #(PCLK_PERIOD / 2 - 1.0);
+      if (apb_pready) begin
+        break;
+      end
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("APB transfer to %03h never completed", address));
+        break;
+      end
+      @(negedge pclk);
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = idle_junk ? 12'($urandom()) : 12'd0;
+    apb_pwdata = idle_junk ? $urandom() : 32'd0;
+  endtask
+
+  task automatic apb_read_check(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    logic error;
+    apb_transfer(1'b0, address, 32'd0, data, error);
+    if (error) begin
+      fail($sformatf("APB read of %s at %03h: pslverr", what, address));
+    end else if (data != expected) begin
+      fail($sformatf("APB read of %s at %03h: %08h, expected %08h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic apb_write_check(input logic [11:0] address, input logic [31:0] value, input logic expect_error);
+    logic [31:0] data;
+    logic error;
+    apb_transfer(1'b1, address, value, data, error);
+    if (error != expect_error) begin
+      fail($sformatf("APB write to %03h: pslverr %b, expected %b", address, error, expect_error));
+    end
+  endtask
+
+  task automatic apb_read_error(input logic [11:0] address);
+    logic [31:0] data;
+    logic error;
+    apb_transfer(1'b0, address, 32'd0, data, error);
+    if (!error) begin
+      fail($sformatf("APB read of unmapped %03h completed without pslverr", address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_transfer(1'b0, address, 32'd0, data, error);
+    if (error) begin
+      fail($sformatf("APB read of %03h: pslverr", address));
+    end
+  endtask
+
+  // requests
+  task automatic issue(input int port, input address_t address, input logic [1:0] size, input logic store,
+                       input logic [63:0] data = 64'd0, input int latency = 0, input logic measure = 1'b0);
+    request_t request;
+    request.address = address;
+    request.size = size;
+    request.store = store;
+    request.data = data;
+    request.expect_latency = latency;
+    request.measured = measure;
+    port_queue[port].push_back(request);
+  endtask
+
+  function automatic logic ports_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (presenting[p] || port_queue[p].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_ports_idle(input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!ports_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("requests were not accepted");
+        return;
+      end
+    end
+  endtask
+
+  // quiet means no load outstanding and no miss, fill or eviction activity for a while
+  task automatic drain(input int quiet_cycles = 24, input int limit = 20000);
+    int waited;
+    wait_ports_idle(limit);
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      waited++;
+      if (board.outstanding_loads() == 0 && fill_queue.size() == 0 && !fill_presenting && !fill_outstanding
+          && !miss_valid && !evict_valid && cycle - activity_edge > quiet_cycles) begin
+        break;
+      end
+      if (waited > limit) begin
+        fail($sformatf("no quiet point: %0d loads outstanding, %0d fills queued, fill presented %b, in progress %b",
+                       board.outstanding_loads(), fill_queue.size(), fill_presenting, fill_outstanding));
+        break;
+      end
+    end
+  endtask
+
+  task automatic settle();
+    int waited;
+    wait_ports_idle();
+    waited = 0;
+    while (board.outstanding_loads() != 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail("loads did not return");
+    end
+    repeat (12) @(posedge clk);
+  endtask
+
+  task automatic wait_queue_below(input int entries);
+    int waited;
+    waited = 0;
+    while (port_queue[0].size() > entries) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fail("stream requests were not accepted");
+        return;
+      end
+    end
+  endtask
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_core_run(input int limit = 1000);
+    int waited;
+    waited = 0;
+    while (core_state != CORE_RUN) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("core did not leave reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic startup();
+    cycles(20);
+    repeat (6) @(negedge pclk);
+    #0.1 presetn = 1'b1;
+    @(negedge clk);
+    #0.1 rst_n = 1'b1;
+    wait_core_run();
+    cycles(4);
+  endtask
+
+  task automatic load_line(input line_t line, input int way, input int port = 0);
+    way_hint[line] = way;
+    issue(port, {line, 6'd0}, 2'd3, 1'b0);
+  endtask
+
+  // flush of lines that stores may have made dirty
+  task automatic flush_stored_lines();
+    line_t flush_line;
+    int count;
+    count = 0;
+    for (int s = 0; s < SETS; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (shadow_valid[s][w] && stored_lines.exists(shadow_line[s][w])) begin
+          flush_line = {27'h7A0_0000 + 27'(count / SETS + w * 8), 7'(s)};
+          way_hint[flush_line] = w;
+          issue(count % PORTS, {flush_line, 6'd0}, 2'd3, 1'b0);
+          count++;
+        end
+      end
+    end
+    drain();
+    for (int s = 0; s < SETS; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (shadow_valid[s][w] && stored_lines.exists(shadow_line[s][w])) begin
+          fail($sformatf("flush left line %09h in set %0d way %0d", shadow_line[s][w], s, w));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_memory();
+    string difference;
+    int differences;
+    differences = board.compare_memories(difference);
+    if (differences != 0) begin
+      fail($sformatf("%0d bytes of the next level differ from program order, first %s", differences, difference));
+    end
+  endtask
+
+  task automatic check_counters(input longint accesses, input longint misses);
+    apb_read_check(ACCESSES, 32'(accesses), "ACCESSES");
+    apb_read_check(MISSES, 32'(misses), "MISSES");
+  endtask
+
+  // latency probes
+  task automatic latency_probes();
+    address_t near;
+    address_t far;
+    logic [63:0] data;
+    near = {27'h5C0_0001, 7'd10, 6'd0};
+    far = near + 40'h1000;
+    load_line(line_of(near), 3);
+    load_line(line_of(far), 3, 1);
+    drain();
+    if (way_of(line_of(near)) < 0 || way_of(line_of(far)) < 0) begin
+      fail("probe lines are not present");
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      issue(p, near + 40'(8 * p), 2'd3, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+      settle();
+    end
+
+    for (int older = 0; older < PORTS - 1; older++) begin
+      for (int younger = older + 1; younger < PORTS; younger++) begin
+        data = random64();
+        issue(older, near + 40'(older), 2'd3, 1'b1, data);
+        issue(younger, near + 40'(older), 2'd3, 1'b0, 64'd0, HIT_LATENCY + 1, 1'b1);
+        settle();
+        check_same_edge(older, younger);
+        issue(older, far + 40'(younger), 2'd2, 1'b1, random64());
+        issue(younger, near + 40'(younger), 2'd3, 1'b0, 64'd0, HIT_LATENCY + 1, 1'b1);
+        settle();
+        check_same_edge(older, younger);
+        issue(older, near + 40'(older), 2'd3, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+        issue(younger, near + 40'(older), 2'd3, 1'b1, random64());
+        settle();
+        check_same_edge(older, younger);
+      end
+    end
+
+    issue(0, near + 40'd8, 2'd3, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+    issue(1, near + 40'd12, 2'd2, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+    issue(2, near + 40'd8, 2'd1, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+    settle();
+    check_same_edge(0, 2);
+
+    issue(0, near + 40'd12, 2'd3, 1'b1, random64());
+    issue(1, near + 40'd16, 2'd2, 1'b0, 64'd0, HIT_LATENCY + 2, 1'b1);
+    issue(2, near + 40'd32, 2'd2, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+    settle();
+    check_same_edge(0, 1);
+
+    issue(0, near + 40'd40, 2'd2, 1'b1, random64());
+    issue(1, near + 40'd44, 2'd2, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+    settle();
+    check_same_edge(0, 1);
+
+    issue(3, near + 40'd48, 2'd3, 1'b1, random64());
+    cycles(1);
+    issue(2, near + 40'd48, 2'd3, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+    settle();
+    if (last_accept_edge[2] != last_accept_edge[3] + 1) begin
+      fail("store and load meant for consecutive edges were not accepted that way");
+    end
+  endtask
+
+  task automatic check_same_edge(input int first, input int second);
+    if (last_accept_edge[first] != last_accept_edge[second]) begin
+      fail($sformatf("ports %0d and %0d were meant to be accepted at one edge, seen at %0d and %0d",
+                     first, second, last_accept_edge[first], last_accept_edge[second]));
+    end
+  endtask
+
+  task automatic final_check(input logic exact_counters = 1'b1);
+    latency_probes();
+    drain();
+    flush_stored_lines();
+    check_memory();
+    if (exact_counters) begin
+      check_counters(board.accepted, misses_since_reset);
+    end
+  endtask
+
+  // stream workload
+  task automatic stream_phase(input string label, input address_t base, input int offset, input logic store,
+                              input int stride, input int span);
+    longint start_total;
+    longint start_misses;
+    longint accepted;
+    real rate;
+    int k;
+    for (int j = 0; j < WINDOW_CYCLES + 64; j++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        k = 4 * j + p;
+        if (store) begin
+          issue(p, base + address_t'(offset + (k * stride) % span), 2'd3, 1'b1, random64());
+        end else begin
+          issue(p, base + address_t'(offset + (k * stride) % span), 2'd3, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+        end
+      end
+    end
+    wait_queue_below(WINDOW_CYCLES + 32);
+    start_total = accepted_total;
+    start_misses = misses_seen;
+    cycles(WINDOW_CYCLES);
+    accepted = accepted_total - start_total;
+    rate = real'(accepted) / real'(WINDOW_CYCLES);
+    $display("stream %s: %0d accesses in %0d cycles", label, accepted, WINDOW_CYCLES);
+    if (misses_seen != start_misses) begin
+      fail($sformatf("stream %s missed %0d times in its window", label, misses_seen - start_misses));
+    end
+    if (accepted < 4 * WINDOW_CYCLES) begin
+      fail($sformatf("stream %s took %0.3f accesses per cycle, four are required", label, rate));
+    end
+    if (!rate_measured || rate < lowest_rate) begin
+      lowest_rate = rate;
+    end
+    rate_measured = 1'b1;
+    drain();
+  endtask
+
+  task automatic test_workload();
+    address_t stream_a;
+    address_t stream_b;
+    stream_a = 40'h00_0040_0000;
+    stream_b = 40'h00_0080_0000;
+    startup();
+    for (int line = 0; line < 65; line++) begin
+      load_line(line_of(stream_a) + line_t'(line), 0, line % PORTS);
+    end
+    for (int line = 0; line < 128; line++) begin
+      load_line(line_of(stream_b) + line_t'(line), 1, line % PORTS);
+    end
+    drain();
+    $display("FIGURE stream_start_ns %0.1f", $realtime);
+    stream_phase("aligned loads", stream_a, 0, 1'b0, 8, 4096);
+    stream_phase("aligned stores", stream_a, 0, 1'b1, 8, 4096);
+    stream_phase("unaligned loads", stream_a, 3, 1'b0, 8, 4096);
+    stream_phase("unaligned stores", stream_a, 5, 1'b1, 8, 4096);
+    stream_phase("16-byte-stride stores", stream_b, 0, 1'b1, 16, 8192);
+    $display("FIGURE stream_end_ns %0.1f", $realtime);
+    final_check();
+  endtask
+
+  // first accesses after reset, one on a tag of all ones
+  task automatic first_cycle_requests();
+    request_t request;
+    address_t addresses [PORTS];
+    addresses = '{40'hFF_FFFF_FFC0, 40'hFF_FFFF_FFC8, 40'hFF_FFFF_FFC4, 40'h00_0000_0000};
+    for (int p = 0; p < PORTS; p++) begin
+      request.address = addresses[p];
+      request.size = (p == 3) ? 2'd2 : 2'd3;
+      request.store = (p == 1);
+      request.data = random64();
+      request.expect_latency = 0;
+      request.measured = 1'b0;
+      port_queue[p].push_front(request);
+    end
+  endtask
+
+  task automatic check_first_cycle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!first_cycle_accepted[p]) begin
+        fail($sformatf("port %0d held a request through reset and did not transfer it at cycle %0d, the first with req_ready",
+                       p, first_ready_edge));
+      end
+    end
+  endtask
+
+  task automatic random_traffic(input int count, input int store_percent, input int tag_count, input int set_count,
+                                input logic [6:0] first_set, input int reuse_percent);
+    address_t recent [$];
+    address_t address;
+    logic [1:0] size;
+    for (int n = 0; n < count; n++) begin
+      if (recent.size() > 0 && $urandom_range(99) < reuse_percent) begin
+        address = recent[$urandom_range(recent.size() - 1)] + address_t'($urandom_range(7)) - 40'd4;
+      end else begin
+        address = {27'h2A0_0000 + 27'($urandom_range(tag_count - 1)), first_set + 7'($urandom_range(set_count - 1)),
+                   6'($urandom_range(63))};
+      end
+      size = 2'($urandom_range(3));
+      recent.push_back(address);
+      if (recent.size() > 8) begin
+        void'(recent.pop_front());
+      end
+      issue($urandom_range(PORTS - 1), address, size, $urandom_range(99) < store_percent, random64());
+    end
+  endtask
+
+  logic shaking;
+
+  task automatic shake_stalls();
+    while (shaking) begin
+      miss_ready_percent = ($urandom_range(3) == 0) ? 0 : $urandom_range(20, 100);
+      evict_ready_percent = ($urandom_range(3) == 0) ? 0 : $urandom_range(20, 100);
+      valid_percent = $urandom_range(30, 100);
+      fill_delay_max = $urandom_range(12);
+      cycles($urandom_range(20, 200));
+    end
+    miss_ready_percent = 100;
+    evict_ready_percent = 100;
+    valid_percent = 100;
+    fill_delay_max = 0;
+  endtask
+
+  task automatic run_random(input int count, input int store_percent, input int tag_count, input int set_count,
+                            input int reuse_percent);
+    logic [6:0] first_set;
+    first_set = 7'($urandom_range(100));
+    idle_junk = 1'b1;
+    shaking = 1'b1;
+    fork
+      shake_stalls();
+    join_none
+    random_traffic(count, store_percent, tag_count, set_count, first_set, reuse_percent);
+    wait_ports_idle(100000);
+    shaking = 1'b0;
+    drain();
+  endtask
+
+  task automatic test_random();
+    startup();
+    case (seed % 4)
+      0: run_random(1600, 40, 6, 3, 30);
+      1: run_random(1600, 60, 3, 2, 60);
+      2: run_random(1600, 30, 8, 6, 10);
+      default: run_random(1600, 50, 5, 1, 40);
+    endcase
+    final_check();
+  endtask
+
+  task automatic test_reset_core();
+    longint accepted_before;
+    longint misses_before;
+    first_cycle_requests();
+    startup();
+    check_first_cycle();
+    drain();
+    if (evictions_seen != 0) begin
+      fail("eviction after the first fills following reset");
+    end
+    apb_read_check(STATUS, 32'h1, "STATUS after reset");
+
+    // round 1 leaves COUNT_EN cleared through the core reset, which must still reach the core afterwards
+    for (int round = 0; round < 2; round++) begin
+      idle_junk = 1'b1;
+      shaking = 1'b1;
+      fork
+        shake_stalls();
+      join_none
+      random_traffic(600, 50, 5, 2, 7'(30 + 20 * round), 30);
+      cycles(150 + 40 * round);
+      if (fill_queue.size() == 0 && !fill_outstanding && board.outstanding_loads() == 0) begin
+        $display("note: reset round %0d found no miss in progress", round);
+      end
+      shaking = 1'b0;
+      valid_percent = 100;
+      @(negedge clk);
+      #0.1 rst_n = 1'b0;
+      cycles(30);
+      apb_read_check(STATUS, 32'h2, "STATUS in core reset");
+      apb_read_check(ACCESSES, 32'h0, "ACCESSES in core reset");
+      apb_read_check(MISSES, 32'h0, "MISSES in core reset");
+      apb_write_check(CTRL, 32'h0, 1'b0);
+      apb_read_check(CTRL, 32'h0, "CTRL in core reset");
+      if (round == 0) begin
+        apb_write_check(CTRL, 32'h1, 1'b0);
+      end
+      cycles(10);
+      first_cycle_requests();
+      @(negedge clk);
+      #0.1 rst_n = 1'b1;
+      cycles(40);
+      apb_read_check(STATUS, 32'h0, "STATUS during the tag sweep");
+      wait_core_run();
+      check_first_cycle();
+      cycles(60);
+      apb_read_check(STATUS, 32'h1, "STATUS after the tag sweep");
+      drain();
+      $display("reset round %0d: req_ready rose %0d cycles after rst_n", round, sweep_length);
+    end
+
+    check_counters(0, 0);
+    apb_write_check(CTRL, 32'h1, 1'b0);
+    cycles(20);
+    accepted_before = board.accepted;
+    misses_before = misses_since_reset;
+    random_traffic(200, 50, 4, 2, 7'd90, 20);
+    drain();
+    final_check(1'b0);
+    check_counters(board.accepted - accepted_before, misses_since_reset - misses_before);
+  endtask
+
+  // round 0 keeps COUNT_EN set, so the counters must count straight through the APB reset
+  task automatic test_reset_apb();
+    logic [31:0] accesses_before;
+    logic [31:0] misses_before;
+    longint accepted_before;
+    longint misses_seen_before;
+    logic [31:0] data;
+    logic error;
+    startup();
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        apb_write_check(CTRL, 32'h0, 1'b0);
+        apb_read_check(CTRL, 32'h0, "CTRL after write");
+      end
+      idle_junk = 1'b1;
+      shaking = 1'b1;
+      fork
+        shake_stalls();
+      join_none
+      random_traffic(600, 50, 5, 2, 7'(60 + 20 * round), 30);
+      cycles(200);
+
+      // a transfer held through the reset must not complete, and another starts in the first cycle after it
+      @(negedge pclk);
+      presetn = 1'b0;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_paddr = STATUS;
+      apb_pwrite = 1'b0;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      repeat (8) @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      presetn = 1'b1;
+      apb_transfer(1'b0, CTRL, 32'd0, data, error, 1'b1);
+      if (error || data != 32'h1) begin
+        fail($sformatf("first CTRL read after the APB reset: %08h pslverr %b, expected the reset value 1", data, error));
+      end
+
+      wait_ports_idle(100000);
+      shaking = 1'b0;
+      drain();
+      if (round == 0) begin
+        check_counters(board.accepted, misses_since_reset);
+      end
+    end
+
+    apb_read(ACCESSES, accesses_before);
+    apb_read(MISSES, misses_before);
+    accepted_before = board.accepted;
+    misses_seen_before = misses_since_reset;
+    random_traffic(300, 40, 4, 2, 7'd90, 20);
+    drain();
+    check_counters(longint'(accesses_before) + board.accepted - accepted_before,
+                   longint'(misses_before) + misses_since_reset - misses_seen_before);
+    final_check(1'b0);
+  endtask
+
+  task automatic test_apb();
+    longint accepted_before;
+    longint misses_before;
+    startup();
+    apb_read_check(CTRL, 32'h1, "CTRL reset value");
+    apb_read_check(STATUS, 32'h1, "STATUS");
+    apb_read_check(ACCESSES, 32'h0, "ACCESSES after reset");
+    apb_read_check(MISSES, 32'h0, "MISSES after reset");
+
+    apb_write_check(CTRL, 32'hFFFF_FFFE, 1'b0);
+    apb_read_check(CTRL, 32'h0, "CTRL after writing reserved bits");
+    apb_write_check(CTRL, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(CTRL, 32'h1, "CTRL with reserved bits written");
+    apb_write_check(CTRL, 32'h0, 1'b0);
+    apb_read_check(CTRL, 32'h0, "CTRL cleared");
+    apb_read_check(12'h003, 32'h0, "CTRL with paddr[1:0] set");
+    cycles(20);
+
+    random_traffic(200, 40, 6, 2, 7'd3, 20);
+    drain();
+    check_counters(0, 0);
+
+    apb_write_check(CTRL, 32'h1, 1'b0);
+    cycles(20);
+    accepted_before = board.accepted;
+    misses_before = misses_since_reset;
+    random_traffic(300, 40, 6, 2, 7'd70, 20);
+    drain();
+    check_counters(board.accepted - accepted_before, misses_since_reset - misses_before);
+    apb_read_check(12'h00B, 32'(board.accepted - accepted_before), "ACCESSES with paddr[1:0] set");
+
+    for (int k = 0; k < 6; k++) begin
+      apb_read_error(12'h010 + 12'(k * 12'h124));
+    end
+    apb_read_error(12'hFFC);
+    apb_write_check(12'h010, 32'hFFFF_FFFF, 1'b1);
+    apb_write_check(12'h800, 32'h1, 1'b1);
+    apb_write_check(STATUS, 32'hFFFF_FFFF, 1'b0);
+    apb_write_check(ACCESSES, 32'h1234_5678, 1'b0);
+    apb_write_check(MISSES, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(STATUS, 32'h1, "STATUS after a write");
+    check_counters(board.accepted - accepted_before, misses_since_reset - misses_before);
+    apb_read_check(CTRL, 32'h1, "CTRL after writes elsewhere");
+    final_check(1'b0);
+    check_counters(board.accepted - accepted_before, misses_since_reset - misses_before);
+  endtask
+
+  // misses and replays
+  task automatic test_miss();
+    address_t line_base;
+    address_t split;
+    line_t first;
+    line_t second;
+    logic [63:0] data;
+    longint start_evictions;
+    startup();
+
+    for (int p = 0; p < PORTS; p++) begin
+      issue(p, {27'h300_0000 + 27'(p), 7'(p), 6'(p * 9)}, 2'(p), 1'b0);
+    end
+    drain();
+
+    data = random64();
+    issue(0, {27'h300_0010, 7'd5, 6'd8}, 2'd3, 1'b1, data);
+    issue(1, {27'h300_0010, 7'd5, 6'd8}, 2'd3, 1'b0);
+    issue(2, {27'h300_0010, 7'd5, 6'd12}, 2'd2, 1'b0);
+    issue(3, {27'h300_0011, 7'd5, 6'd60}, 2'd3, 1'b1, random64());
+    drain();
+
+    issue(2, {27'h300_0012, 7'd9, 6'd60}, 2'd3, 1'b0);
+    issue(3, {27'h300_0012, 7'd12, 6'd12}, 2'd3, 1'b1, random64());
+    drain();
+    issue(0, {27'h300_0012, 7'd9, 6'd56}, 2'd3, 1'b0);
+    issue(1, {27'h300_0012, 7'd10, 6'd0}, 2'd3, 1'b0);
+    issue(2, {27'h300_0012, 7'd12, 6'd8}, 2'd3, 1'b0);
+    drain();
+
+    issue(0, 40'hFF_FFFF_FFFC, 2'd3, 1'b0);
+    issue(1, 40'hFF_FFFF_FFFA, 2'd3, 1'b1, random64());
+    issue(2, 40'hFF_FFFF_FFF8, 2'd3, 1'b0);
+    issue(3, 40'h00_0000_0000, 2'd2, 1'b0);
+    drain();
+
+    // split access: the first line is present and the second missing, in store and load forms
+    for (int delay = 0; delay < 8; delay += (delay < 3) ? 1 : 2) begin
+      for (int form = 0; form < 2; form++) begin
+        first = {27'h310_0000 + 27'(delay * 2 + form), 7'(40 + delay)};
+        second = first + line_t'(1);
+        line_base = {first, 6'd0};
+        split = line_base + 40'd60;
+        load_line(first, delay % WAYS);
+        drain();
+        issue(0, split, 2'd3, form == 0, random64());
+        cycles(delay);
+        issue(1, split, 2'd2, 1'b1, random64());
+        issue(2, line_base + 40'd48, 2'd3, 1'b1, random64());
+        cycles(delay % 3);
+        issue(3, split, 2'd3, 1'b0);
+        issue(2, split - 40'd4, 2'd3, 1'b0);
+        drain();
+        if (way_of(second) < 0) begin
+          fail($sformatf("split access at %010h did not bring in line %09h", split, second));
+        end
+      end
+    end
+
+    // a line missed twice gets two fills: the second must leave the line and the dirty line beside it alone
+    first = {27'h320_0000, 7'd77};
+    second = {27'h320_0001, 7'd77};
+    load_line(second, 1);
+    drain();
+    issue(0, {second, 6'd16}, 2'd3, 1'b1, random64());
+    drain();
+    fills_allowed = 0;
+    way_hint[first] = 0;
+    issue(0, {first, 6'd0}, 2'd3, 1'b0);
+    issue(1, {first, 6'd40}, 2'd3, 1'b0);
+    wait_fills_queued(2);
+    fill_queue[1].way = 2'd1;
+    fills_allowed = 1;
+    settle();
+    issue(2, {first, 6'd44}, 2'd2, 1'b1, random64());
+    issue(3, {first, 6'd3}, 2'd0, 1'b1, random64());
+    settle();
+    fills_allowed = 1;
+    drain();
+    fills_allowed = -1;
+    issue(0, {first, 6'd40}, 2'd3, 1'b0);
+    issue(1, {second, 6'd16}, 2'd3, 1'b0);
+    issue(2, {first, 6'd0}, 2'd3, 1'b0);
+    drain();
+    start_evictions = evictions_seen;
+    for (int w = 0; w < WAYS; w++) begin
+      load_line({27'h320_0010 + 27'(w), 7'd77}, w, w);
+    end
+    drain();
+    if (!evicted_lines.exists(first) || !evicted_lines.exists(second) || evictions_seen - start_evictions != 2) begin
+      fail($sformatf("replacing set 77 gave %0d evictions, the two dirty lines were %0s and %0s",
+                     evictions_seen - start_evictions, evicted_lines.exists(first) ? "evicted" : "kept",
+                     evicted_lines.exists(second) ? "evicted" : "kept"));
+    end
+    issue(0, {first, 6'd40}, 2'd3, 1'b0);
+    issue(1, {second, 6'd16}, 2'd3, 1'b0);
+    drain();
+
+    miss_ready_percent = 25;
+    run_random(400, 40, 4, 2, 20);
+    miss_ready_percent = 100;
+    final_check();
+  endtask
+
+  task automatic wait_fills_queued(input int count);
+    int waited;
+    waited = 0;
+    while (fill_queue.size() < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("expected %0d replay requests, %0d came", count, fill_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  // fills against in-flight stores
+  task automatic test_fill_race();
+    line_t target;
+    line_t other;
+    line_t third;
+    fill_t late;
+    int store_port;
+    startup();
+    for (int round = 0; round < 8; round++) begin
+      target = {27'h400_0000 + 27'(round), 7'(20 + round)};
+      other = {27'h401_0000 + 27'(round), 7'(20 + round)};
+      third = {27'h402_0000 + 27'(round), 7'(20 + round)};
+      store_port = round % PORTS;
+      load_line(target, 0);
+      drain();
+
+      fills_allowed = 0;
+      way_hint[other] = 1;
+      issue(0, {other, 6'd0}, 2'd3, 1'b0);
+      issue(1, {other, 6'd32}, 2'd3, 1'b0);
+      wait_fills_queued(2);
+      late = fill_queue.pop_back();
+      fills_allowed = -1;
+      drain();
+
+      if (round % 2 == 0) begin
+        // the late fill now misses its line and replaces the stored one
+        way_hint[third] = 1;
+        issue(2, {third, 6'd0}, 2'd3, 1'b0);
+        drain();
+        late.way = 2'd0;
+        for (int k = 0; k < 20; k++) begin
+          issue(store_port, {target, 6'(8 * (k % 8))}, 2'd3, 1'b1, random64());
+          if (k % 5 == 4) begin
+            issue((store_port + 1) % PORTS, {target, 6'(8 * (k % 8) + 1)}, 2'd2, 1'b0);
+          end
+        end
+      end else begin
+        // the late fill repeats a present line while that line is stored to
+        late.way = 2'(round % 4);
+        for (int k = 0; k < 20; k++) begin
+          issue(store_port, {other, 6'(8 * (k % 8))}, 2'd3, 1'b1, random64());
+          if (k % 5 == 4) begin
+            issue((store_port + 1) % PORTS, {other, 6'(8 * (k % 8) + 2)}, 2'd2, 1'b0);
+          end
+        end
+      end
+      cycles(2 + round);
+      fill_queue.push_front(late);
+      drain();
+      for (int k = 0; k < 8; k++) begin
+        issue(k % PORTS, {target, 6'(8 * k)}, 2'd3, 1'b0);
+        issue((k + 1) % PORTS, {other, 6'(8 * k)}, 2'd3, 1'b0);
+      end
+      drain();
+    end
+    final_check();
+  endtask
+
+  // stores into clean lines, then evictions
+  task automatic test_evict();
+    line_t base;
+    line_t replace;
+    longint first_edge;
+    longint start_total;
+    longint start_evictions;
+    int lines_evicted;
+    startup();
+    base = {27'h500_0000, 7'd0};
+    for (int line = 0; line < 32; line++) begin
+      load_line(base + line_t'(line), 2, line % PORTS);
+    end
+    drain();
+
+    start_total = accepted_total;
+    for (int k = 0; k < 128; k++) begin
+      issue(k % PORTS, {base, 6'd0} + address_t'(16 * k), 2'd3, 1'b1, random64());
+    end
+    while (accepted_total == start_total) begin
+      @(posedge clk);
+    end
+    first_edge = cycle;
+    wait_ports_idle();
+    if (cycle - first_edge != 31) begin
+      fail($sformatf("128 stores at a 16-byte stride took %0d cycles, four per cycle are required", cycle - first_edge + 1));
+    end
+    drain();
+
+    evict_ready_percent = 40;
+    start_evictions = evictions_seen;
+    for (int line = 0; line < 32; line++) begin
+      replace = {27'h501_0000, 7'(line)};
+      load_line(replace, 2, line % PORTS);
+    end
+    drain();
+    evict_ready_percent = 100;
+    lines_evicted = 0;
+    for (int line = 0; line < 32; line++) begin
+      if (evicted_lines.exists(base + line_t'(line))) begin
+        lines_evicted++;
+      end
+    end
+    if (lines_evicted != 32 || evictions_seen - start_evictions != 32) begin
+      fail($sformatf("replacing 32 dirty lines gave %0d of them back in %0d evictions",
+                     lines_evicted, evictions_seen - start_evictions));
+    end
+    check_memory();
+
+    // one dirty byte in one bank, and clean lines that must leave without an eviction
+    for (int line = 0; line < 8; line++) begin
+      load_line({27'h502_0000, 7'(40 + line)}, 3, line % PORTS);
+    end
+    drain();
+    issue(1, {27'h502_0000, 7'd40, 6'd55}, 2'd0, 1'b1, random64());
+    issue(2, {27'h502_0000, 7'd41, 6'd2}, 2'd1, 1'b1, random64());
+    drain();
+    start_evictions = evictions_seen;
+    for (int line = 0; line < 8; line++) begin
+      load_line({27'h503_0000, 7'(40 + line)}, 3, line % PORTS);
+    end
+    drain();
+    if (evictions_seen - start_evictions != 2) begin
+      fail($sformatf("replacing 2 dirty and 6 clean lines gave %0d evictions", evictions_seen - start_evictions));
+    end
+    check_memory();
+
+    for (int line = 0; line < 32; line++) begin
+      issue(line % PORTS, {base + line_t'(line), 6'(8 * (line % 8))}, 2'd3, 1'b0);
+    end
+    issue(0, {27'h502_0000, 7'd40, 6'd48}, 2'd3, 1'b0);
+    issue(1, {27'h502_0000, 7'd41, 6'd0}, 2'd3, 1'b0);
+    drain();
+
+    evict_ready_percent = 30;
+    fill_delay_max = 6;
+    run_random(500, 70, 7, 2, 10);
+    evict_ready_percent = 100;
+    final_check();
+  endtask
+
+  task automatic test_clash();
+    startup();
+    latency_probes();
+    run_random(300, 50, 2, 1, 70);
+    final_check();
+  endtask
+
+  initial begin
+    init_state();
+    started = 1'b1;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "apb": test_apb();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "miss": test_miss();
+      "fill_race": test_fill_race();
+      "evict": test_evict();
+      "clash": test_clash();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (board.outstanding_loads() != 0) begin
+      fail($sformatf("%0d loads never returned", board.outstanding_loads()));
+    end
+    if (measured_loads == 0) begin
+      fail("no load was measured for latency");
+    end
+    $display("%0d cycles, %0d accesses, %0d loads returned, %0d replay requests, %0d fills (%0d of present lines), %0d evictions",
+             cycle, accepted_total, board.load_results, misses_seen, fills_accepted, redundant_fills, evictions_seen);
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE load_latency_cycles %0d", max_latency);
+    if (rate_measured) begin
+      $display("FIGURE stream_accesses_per_cycle %0.3f", lowest_rate);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
