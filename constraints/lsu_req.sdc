@@ -1,0 +1,96 @@
+if {![info exists ::env(LSU_MODE)] || $::env(LSU_MODE) ni {func shift layout}} {
+  error "LSU_MODE must be func, shift or layout"
+}
+set mode $::env(LSU_MODE)
+
+# clk
+if {$mode eq "shift"} {
+  set clk_period 10000
+} else {
+  set clk_period 1111
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# pclk
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# clk and pclk are asynchronous, and every path between them ends on a synchronizer or on a
+# register that a synchronized handshake holds still, so only the wire between them is bounded
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# no hold relation exists between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# scan enable
+if {$mode eq "func"} {
+  # functional capture: scan inputs and the clock gates' test pins are closed
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # shift: every scan flop loads its scan input and every clock gate is open
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# top-level wire and the reading pin
+set_load 20 [all_outputs]
+
+# port budgets, derived in the constraints' budget table
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+if {$mode eq "shift"} {
+  lassign {4500 4500 4500 4500 4500 4500} captured_in used_in request_in launched_out early_out request_out
+} else {
+  lassign {750 450 450 750 850 450} captured_in used_in request_in launched_out early_out request_out
+}
+
+# request ports, from the notch edge
+set request [get_ports {req_valid* req_addr* req_size* req_store* req_wdata* req_id*}]
+set_input_delay {*}$outside -max $request_in $request
+set_input_delay {*}$outside -min 0 $request
+set_output_delay {*}$outside -max $request_out [get_ports req_ready*]
+set_output_delay {*}$outside -min 0 [get_ports req_ready*]
+
+# outcomes, bank and fill state, miss handshake and scan
+set captured [get_ports {out_* bank_ready* fill_req fill_done fill_line* mreq_ready scan_in*}]
+set_input_delay {*}$outside -max $captured_in $captured
+set_input_delay {*}$outside -min 0 $captured
+
+# reset and scan enable, which reach every flop
+set used [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -max $used_in $used
+set_input_delay {*}$outside -min 0 $used
+
+# slot bus, fill start, miss requests and scan
+set launched [get_ports {slot_bus_* slot_new_* fill_go mreq_valid mreq_addr* mreq_size* mreq_store mreq_id* mreq_port* mreq_lines* scan_out*}]
+set_output_delay {*}$outside -max $launched_out $launched
+set_output_delay {*}$outside -min 0 $launched
+
+# release vectors, which the banks use in the cycle they arrive
+set early [get_ports {rel_bank* rel_replay*}]
+set_output_delay {*}$outside -max $early_out $early
+set_output_delay {*}$outside -min 0 $early
+
+# apb
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 4100 $apb_in
+set_input_delay {*}$apb_outside -min 0 $apb_in
+set_output_delay {*}$apb_outside -max 4100 $apb_out
+set_output_delay {*}$apb_outside -min 0 $apb_out
+
+# presetn is the raw APB reset pin with no clock of its own, and only the first stage of its
+# synchronizer reads it, so it is bounded like a crossing
+set_max_delay 1111 -ignore_clock_latency -from [get_ports presetn]
+# an asynchronous pin has no hold relation
+set_false_path -hold -from [get_ports presetn]

@@ -1,0 +1,104 @@
+include = "signoff/lsu_req.limits.toml"
+design = "designs/lsu_req.json"
+
+[files]
+synth = "build/synth/lsu_req/lsu_req.v"
+def = "build/flow/lsu_req/place.def"
+gds = "build/flow/lsu_req/lsu_req.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsu_req.sdc", "constraints/port_drivers.sdc"]
+vars = { LSU_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsu_req.sdc", "constraints/port_drivers.sdc"]
+vars = { LSU_MODE = "shift" }
+
+# port budgets of the partition, derived in the constraints' budget table
+[[timing.port]]
+name = ["apb_*"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = ["req_*", "rst_n", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["rel_bank*", "rel_replay*"]
+modes = ["func"]
+output_ns = [0.0, 0.850]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20.0
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are words, so the byte address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1*]", "apb_pwdata[2*]", "apb_pwdata[3*]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]"]
+reason = "CTRL keeps only COUNT_EN, and writes to its reserved bits 31:1 are ignored"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched after the floorplan, so the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "the APB reset pin is synchronized as data into pclk before any register reads it"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops take their scan inputs, so the pin reaches no capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb.u_core_reset_sync.stage1"]
+reason = "the core reset, already synchronized to clk, is synchronized again into pclk, where STATUS and the counter reads follow it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready", "u_apb.snapshot_ack"]
+reason = "core ready and the counter acknowledge reach pclk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_apb_reset_sync.stage2", "u_apb.ask", "u_apb.count_enable_reg"]
+reason = "the synchronized APB reset, the counter request and COUNT_EN reach clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.ask_misses"]
+reason = "pclk holds the counter select while the request is high, and clk loads the snapshot only after its synchronized copy of the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snapshot"]
+reason = "clk holds the snapshot until the request falls, and pclk reads it only after its synchronized copy of the acknowledge"
