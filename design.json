@@ -23,6 +23,7 @@
     "rtl/lsu_dirty.sv",
     "rtl/lsu_mirror.sv",
     "rtl/lsu_bank.sv",
+    "rtl/lsu_fill_stage.sv",
     "rtl/lsu_fill.sv",
     "rtl/lsu_miss.sv",
     "rtl/lsu_reset.sv",

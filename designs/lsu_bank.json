@@ -40,6 +40,7 @@
       "rtl/lsu_release.sv",
       "rtl/lsu_slots.sv",
       "rtl/lsu_req.sv",
+      "rtl/lsu_fill_stage.sv",
       "rtl/lsu_fill.sv",
       "rtl/lsu_miss.sv",
       "rtl/lsu_reset.sv",

@@ -21,8 +21,15 @@ set scan_chains 8
 set pdn_script pdn_top.tcl
 set block_placement top_blocks.tcl
 
+# u_bank0's fill pins lie at its outer end, about 400 um of wire from the fill strip, so its fill stage is
+# held in the channel above u_req, about 200 um along the wire and short of u_bank1's fill and victim pins.
+# The other banks' stages stay in the fill strip.
+set fill_stage_box [list 200.0 [um [expr {$req_y + $req_height}]] 240.0 $block_y(u_bank0)]
+
 # the top's own registers: results by the notch, fill, evict and miss by the outer edge
-set region_cells [list res $res_box {u_result.*} fill $fill_box {u_fill.* u_miss.*}]
+set region_cells [list res $res_box {u_result.*} \
+  fill $fill_box {u_fill.* u_miss.* u_fill_stage1.* u_fill_stage2.* u_fill_stage3.*} \
+  fill_stage $fill_stage_box {u_fill_stage0.*}]
 
 # pins on the notch edges, the outer long edge and the far short edge
 set extra_pin_edges [dict create notch_h [list h $notch_y 1] notch_v [list v $notch_x 1]]

@@ -99,10 +99,15 @@ module hudson_lsu
   logic                               fill_go;
   logic                               fill_done;
   logic [LINE_BITS-1:0]               fill_line;
-  logic                               bank_fill_start;
-  logic [SET_BITS-1:0]                bank_fill_set;
-  logic [TAG_BITS-1:0]                bank_fill_tag;
-  logic [1:0]                         bank_fill_way;
+  logic                               cmd_start;
+  logic [SET_BITS-1:0]                cmd_set;
+  logic [TAG_BITS-1:0]                cmd_tag;
+  logic [1:0]                         cmd_way;
+  logic [BANKS-1:0][127:0]            cmd_share;
+  logic [BANKS-1:0]                   bank_fill_start;
+  logic [BANKS-1:0][SET_BITS-1:0]     bank_fill_set;
+  logic [BANKS-1:0][TAG_BITS-1:0]     bank_fill_tag;
+  logic [BANKS-1:0][1:0]              bank_fill_way;
   logic [BANKS-1:0][127:0]            bank_fill_share;
   logic [BANKS-1:0]                   vic_valid;
   logic [BANKS-1:0]                   vic_present;
@@ -197,10 +202,10 @@ module hudson_lsu
     .out_complete  (out_complete[0]),
     .out_miss      (out_miss[0]),
     .out_row1      (out_row1[0]),
-    .fill_start    (bank_fill_start),
-    .fill_set      (bank_fill_set),
-    .fill_tag      (bank_fill_tag),
-    .fill_way      (bank_fill_way),
+    .fill_start    (bank_fill_start[0]),
+    .fill_set      (bank_fill_set[0]),
+    .fill_tag      (bank_fill_tag[0]),
+    .fill_way      (bank_fill_way[0]),
     .fill_share    (bank_fill_share[0]),
     .vic_valid     (vic_valid[0]),
     .vic_present   (vic_present[0]),
@@ -231,10 +236,10 @@ module hudson_lsu
     .out_complete  (out_complete[1]),
     .out_miss      (out_miss[1]),
     .out_row1      (out_row1[1]),
-    .fill_start    (bank_fill_start),
-    .fill_set      (bank_fill_set),
-    .fill_tag      (bank_fill_tag),
-    .fill_way      (bank_fill_way),
+    .fill_start    (bank_fill_start[1]),
+    .fill_set      (bank_fill_set[1]),
+    .fill_tag      (bank_fill_tag[1]),
+    .fill_way      (bank_fill_way[1]),
     .fill_share    (bank_fill_share[1]),
     .vic_valid     (vic_valid[1]),
     .vic_present   (vic_present[1]),
@@ -265,10 +270,10 @@ module hudson_lsu
     .out_complete  (out_complete[2]),
     .out_miss      (out_miss[2]),
     .out_row1      (out_row1[2]),
-    .fill_start    (bank_fill_start),
-    .fill_set      (bank_fill_set),
-    .fill_tag      (bank_fill_tag),
-    .fill_way      (bank_fill_way),
+    .fill_start    (bank_fill_start[2]),
+    .fill_set      (bank_fill_set[2]),
+    .fill_tag      (bank_fill_tag[2]),
+    .fill_way      (bank_fill_way[2]),
     .fill_share    (bank_fill_share[2]),
     .vic_valid     (vic_valid[2]),
     .vic_present   (vic_present[2]),
@@ -299,10 +304,10 @@ module hudson_lsu
     .out_complete  (out_complete[3]),
     .out_miss      (out_miss[3]),
     .out_row1      (out_row1[3]),
-    .fill_start    (bank_fill_start),
-    .fill_set      (bank_fill_set),
-    .fill_tag      (bank_fill_tag),
-    .fill_way      (bank_fill_way),
+    .fill_start    (bank_fill_start[3]),
+    .fill_set      (bank_fill_set[3]),
+    .fill_tag      (bank_fill_tag[3]),
+    .fill_way      (bank_fill_way[3]),
     .fill_share    (bank_fill_share[3]),
     .vic_valid     (vic_valid[3]),
     .vic_present   (vic_present[3]),
@@ -341,17 +346,79 @@ module hudson_lsu
     .fill_go        (fill_go),
     .fill_done      (fill_done),
     .fill_line      (fill_line),
-    .bank_fill_start(bank_fill_start),
-    .bank_fill_set  (bank_fill_set),
-    .bank_fill_tag  (bank_fill_tag),
-    .bank_fill_way  (bank_fill_way),
-    .bank_fill_share(bank_fill_share),
+    .cmd_start      (cmd_start),
+    .cmd_set        (cmd_set),
+    .cmd_tag        (cmd_tag),
+    .cmd_way        (cmd_way),
+    .cmd_share      (cmd_share),
     .vic_valid      (vic_valid),
     .vic_present    (vic_present),
     .vic_line_valid (vic_line_valid[0]),
     .vic_tag        (vic_tag[0]),
     .vic_dirty      (vic_dirty),
     .vic_share      (vic_share)
+  );
+
+  // Each bank takes the fill through a register of its own, since bank 0's fill pins lie about 400 um of
+  // wire from the fill strip. Every bank sees the fill one cycle later, and lsu_fill waits for the victims.
+  lsu_fill_stage u_fill_stage0 (
+    .clk            (clk),
+    .rst_n          (bank_rst_n[0]),
+    .fill_start     (cmd_start),
+    .fill_set       (cmd_set),
+    .fill_tag       (cmd_tag),
+    .fill_way       (cmd_way),
+    .fill_share     (cmd_share[0]),
+    .bank_fill_start(bank_fill_start[0]),
+    .bank_fill_set  (bank_fill_set[0]),
+    .bank_fill_tag  (bank_fill_tag[0]),
+    .bank_fill_way  (bank_fill_way[0]),
+    .bank_fill_share(bank_fill_share[0])
+  );
+
+  lsu_fill_stage u_fill_stage1 (
+    .clk            (clk),
+    .rst_n          (bank_rst_n[1]),
+    .fill_start     (cmd_start),
+    .fill_set       (cmd_set),
+    .fill_tag       (cmd_tag),
+    .fill_way       (cmd_way),
+    .fill_share     (cmd_share[1]),
+    .bank_fill_start(bank_fill_start[1]),
+    .bank_fill_set  (bank_fill_set[1]),
+    .bank_fill_tag  (bank_fill_tag[1]),
+    .bank_fill_way  (bank_fill_way[1]),
+    .bank_fill_share(bank_fill_share[1])
+  );
+
+  lsu_fill_stage u_fill_stage2 (
+    .clk            (clk),
+    .rst_n          (bank_rst_n[2]),
+    .fill_start     (cmd_start),
+    .fill_set       (cmd_set),
+    .fill_tag       (cmd_tag),
+    .fill_way       (cmd_way),
+    .fill_share     (cmd_share[2]),
+    .bank_fill_start(bank_fill_start[2]),
+    .bank_fill_set  (bank_fill_set[2]),
+    .bank_fill_tag  (bank_fill_tag[2]),
+    .bank_fill_way  (bank_fill_way[2]),
+    .bank_fill_share(bank_fill_share[2])
+  );
+
+  lsu_fill_stage u_fill_stage3 (
+    .clk            (clk),
+    .rst_n          (bank_rst_n[3]),
+    .fill_start     (cmd_start),
+    .fill_set       (cmd_set),
+    .fill_tag       (cmd_tag),
+    .fill_way       (cmd_way),
+    .fill_share     (cmd_share[3]),
+    .bank_fill_start(bank_fill_start[3]),
+    .bank_fill_set  (bank_fill_set[3]),
+    .bank_fill_tag  (bank_fill_tag[3]),
+    .bank_fill_way  (bank_fill_way[3]),
+    .bank_fill_share(bank_fill_share[3])
   );
 
   lsu_miss u_miss (

@@ -17,11 +17,11 @@ module lsu_fill
   input  logic                          fill_go,
   output logic                          fill_done,
   output logic [LINE_BITS-1:0]          fill_line,
-  output logic                          bank_fill_start,
-  output logic [SET_BITS-1:0]           bank_fill_set,
-  output logic [TAG_BITS-1:0]           bank_fill_tag,
-  output logic [1:0]                    bank_fill_way,
-  output logic [BANKS-1:0][127:0]       bank_fill_share,
+  output logic                          cmd_start,
+  output logic [SET_BITS-1:0]           cmd_set,
+  output logic [TAG_BITS-1:0]           cmd_tag,
+  output logic [1:0]                    cmd_way,
+  output logic [BANKS-1:0][127:0]       cmd_share,
   input  logic [BANKS-1:0]              vic_valid,
   input  logic [BANKS-1:0]              vic_present,
   input  logic                          vic_line_valid,
@@ -45,6 +45,7 @@ module lsu_fill
 
   assign accept = fill_valid & fill_ready;
   assign start = fill_go & fill_waiting;
+  // victims are awaited rather than counted, which leaves room for the register stage on the way to the banks
   assign victim_seen = fill_busy & (&vic_valid);
   assign evict_load = victim_seen & !(|vic_present) & vic_line_valid & (|vic_dirty);
   assign evict_taken = evict_valid & evict_ready;
@@ -54,10 +55,10 @@ module lsu_fill
     if (!rst_n) begin
       fill_waiting <= 1'b0;
       fill_busy <= 1'b0;
-      bank_fill_start <= 1'b0;
+      cmd_start <= 1'b0;
       fill_done <= 1'b0;
     end else begin
-      bank_fill_start <= start;
+      cmd_start <= start;
       fill_done <= victim_seen;
       if (accept) begin
         fill_waiting <= 1'b1;
@@ -83,10 +84,10 @@ module lsu_fill
 
   assign fill_req = fill_waiting;
   assign fill_line = line;
-  assign bank_fill_set = line[SET_BITS-1:0];
-  assign bank_fill_tag = line[LINE_BITS-1:SET_BITS];
-  assign bank_fill_way = way;
-  assign bank_fill_share = data;
+  assign cmd_set = line[SET_BITS-1:0];
+  assign cmd_tag = line[LINE_BITS-1:SET_BITS];
+  assign cmd_way = way;
+  assign cmd_share = data;
 
   // evict buffer
   always_ff @(posedge clk) begin

@@ -15,7 +15,8 @@ module lsu_result
   logic [PORTS-1:0][63:0] merged_data;
   logic [PORTS-1:0][7:0]  merged_id;
 
-  // or of the banks
+  // A bank drives id and stale bytes for a member that missed, so each bank's share is masked by its own
+  // valid. The mask is local to the bank's wires, and no valid formed across the banks fans out to the data.
   always_comb begin
     any_valid = '0;
     merged_data = '0;
@@ -23,13 +24,12 @@ module lsu_result
     for (int b = 0; b < BANKS; b++) begin
       any_valid = any_valid | res_valid[b];
       for (int p = 0; p < PORTS; p++) begin
-        merged_data[p] = merged_data[p] | res_data[b][p];
-        merged_id[p] = merged_id[p] | res_id[b][p];
+        merged_data[p] = merged_data[p] | (res_data[b][p] & {64{res_valid[b][p]}});
+        merged_id[p] = merged_id[p] | (res_id[b][p] & {8{res_valid[b][p]}});
       end
     end
   end
 
-  // a bank drives id and stale bytes for a member that missed, so both are cleared unless valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ld_valid <= '0;
@@ -37,10 +37,8 @@ module lsu_result
       ld_id <= '0;
     end else begin
       ld_valid <= any_valid;
-      for (int p = 0; p < PORTS; p++) begin
-        ld_data[p] <= any_valid[p] ? merged_data[p] : 64'd0;
-        ld_id[p] <= any_valid[p] ? merged_id[p] : 8'd0;
-      end
+      ld_data <= merged_data;
+      ld_id <= merged_id;
     end
   end
 
