@@ -49,7 +49,7 @@ place-$(1): floorplan-$(1)
 	  SDC="$$(SDC_$(1))" BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/place.sha256 \
 	  "$$(FLOW_OUT)/$(1)/floorplan.odb $$(SDC_$(1)) $(PLACE_SCRIPTS) flow/$(1).tcl $$(subst @CORNER@,ss,$$(BLOCK_LIBS_$(1)))" \
-	  "$$(FLOW_OUT)/$(1)/place.odb $$(FLOW_OUT)/$(1)/place.def" \
+	  "$$(FLOW_OUT)/$(1)/place.odb $$(FLOW_OUT)/$(1)/place.def $$(FLOW_OUT)/$(1)/place.v" \
 	  $$(PNR_RUN) flow/place.tcl
 
 image-$(1): place-$(1)
@@ -89,6 +89,7 @@ check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
 
 # the check must fail on a layout and settings that break every rule it holds
 check-floorplan-bad-case:
+	@mkdir -p $(FLOW_OUT)
 	@if LEVEL=lsu_bank DEF=tests/cases/check_floorplan/bad_lsu_bank.def SETTINGS_DIR=tests/cases/check_floorplan \
 	  FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl \
 	  > $(FLOW_OUT)/check_floorplan_bad_case.log 2>&1; then \

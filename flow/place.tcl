@@ -77,3 +77,4 @@ close $report
 
 write_db $::env(OUT)/place.odb
 write_def $::env(OUT)/place.def
+write_verilog $::env(OUT)/place.v

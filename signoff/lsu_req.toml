@@ -102,3 +102,12 @@ reason = "pclk holds the counter select while the request is high, and clk loads
 scheme = "qualified"
 from = ["u_apb.snapshot"]
 reason = "clk holds the snapshot until the request falls, and pclk reads it only after its synchronized copy of the acknowledge"
+
+# the bank's memories, simulated when the top's testbench runs around this partition
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
