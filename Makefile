@@ -22,10 +22,12 @@ ci-lock:
 	$(SIGNOFF) lock
 
 ci-function:
-	@for level in $(SIGNOFF_LEVELS); do \
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) \
-	    --out $(BUILD)/signoff/ci-function-$$level || exit 1; \
-	done
+	    --out $(BUILD)/signoff/ci-function-$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci-function failed at:$$failed"; exit 1; fi
 
 # the bank partition through global placement, failing on unconstrained endpoints, unmatched
 # constraints, illegal macros and unconnected supplies
