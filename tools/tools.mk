@@ -31,3 +31,37 @@ equiv-$(1): $(SYNTH_OUT)/$(1)/$(1).v
 	tail -1 $(EQUIV_OUT)/$(1).log
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+# shift test of a placed level: every chain at once with scan_en held at 1, the kit's RVT models
+# (wrapped for the other flavours) and the project's own models of the clock gate and SRAMs. The top
+# runs with its placed partitions, whose chains sit at the top scan bits that lsu_pkg sets.
+# SHIFT_NETLISTS and SHIFT_CHAINS put other netlists and chain lists in place of the placed ones.
+SHIFT_OUT := $(BUILD)/scan_shift
+SHIFT_KIT_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+SHIFT_SIM_MODELS := $(wildcard sim/*.sv)
+
+SHIFT_NETLISTS_lsu_bank = $(FLOW_OUT)/lsu_bank/place.v
+SHIFT_NETLISTS_lsu_req = $(FLOW_OUT)/lsu_req/place.v
+SHIFT_NETLISTS_hudson_lsu = $(foreach level,hudson_lsu lsu_req lsu_bank,$(FLOW_OUT)/$(level)/place.v)
+SHIFT_CHAINS_lsu_bank = $(FLOW_OUT)/lsu_bank/scan_chains.txt
+SHIFT_CHAINS_lsu_req = $(FLOW_OUT)/lsu_req/scan_chains.txt
+SHIFT_CHAINS_hudson_lsu = $(FLOW_OUT)/hudson_lsu/scan_chains.txt $(FLOW_OUT)/lsu_req/scan_chains.txt@8 \
+  $(foreach bit,40 56 72 88,$(FLOW_OUT)/lsu_bank/scan_chains.txt@$(bit))
+
+.PHONY: $(addprefix scan-shift-,$(LEVELS))
+
+scan-shift-hudson_lsu: place-lsu_req place-lsu_bank
+
+define scan_shift_level
+scan-shift-$(1): place-$(1)
+	mkdir -p $(SHIFT_OUT)/$(1)
+	python3 scripts/scan_shift.py --top $(1) --netlists $$(or $$(SHIFT_NETLISTS),$$(SHIFT_NETLISTS_$(1))) \
+	  --chains $$(or $$(SHIFT_CHAINS),$$(SHIFT_CHAINS_$(1))) --models $$(SHIFT_KIT_MODELS) --out $(SHIFT_OUT)/$(1)
+	$(POPPY_CMD) sim $(SHIFT_SIM_MODELS) $(SHIFT_OUT)/$(1)/flavours.v $$(or $$(SHIFT_NETLISTS),$$(SHIFT_NETLISTS_$(1))) \
+	  $(SHIFT_OUT)/$(1)/scan_shift_tb.sv $$(addprefix -v ,$$(SHIFT_KIT_MODELS)) --top scan_shift_tb -nospecify --threads $(THREADS) \
+	  > $(SHIFT_OUT)/$(1)/sim.log 2>&1 || { tail -25 $(SHIFT_OUT)/$(1)/sim.log; exit 1; }
+	grep "^SCAN SHIFT PASS" $(SHIFT_OUT)/$(1)/sim.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_level,$(level))))
