@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 SLOTS ?= 8
 
-.PHONY: all ci ci-lock ci-function ci-flow ci-equiv ci-early ci-floorplan clean
+.PHONY: all ci ci-lock ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan clean
 
 all: place
 
@@ -16,7 +16,7 @@ SIGNOFF_LEVELS := lsu_bank lsu_req hudson_lsu
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # the checks that every landing runs
-ci: ci-lock ci-function ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-lock ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan
 
 ci-lock:
 	$(SIGNOFF) lock
@@ -45,6 +45,9 @@ ci-early: ci-flow
 
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan-lsu_bank check-floorplan-bad-case
+
+ci-scan: ci-flow
+	$(MAKE) scan-shift-lsu_bank
 
 clean:
 	rm -rf $(BUILD)/*

@@ -437,7 +437,10 @@ Scan
 ----
 
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chains are stitched in layout, so they exist
-only in the netlist.
+only in the netlist. The scan flop has an inverted output alone, so every stage of a chain inverts. A bit
+shifted in at ``scan_in[k]`` leaves at ``scan_out[k]`` after as many rising edges as the chain has flops,
+complemented when that number is odd. The layout flow lists every chain's flops, length and polarity in
+``scan_chains.txt`` beside each placed netlist.
 
 .. list-table::
    :header-rows: 1

@@ -537,6 +537,31 @@ a level's own chains is 0, and the top passes the partitions' scan ports straigh
 Flop counts are the estimates derived under sizes and margins. At 12 slots ``u_req`` has about 8,900 flops,
 278 per chain.
 
+Chains are stitched after global placement. Each clock domain first gets the fewest chains that keep it under
+300 flops a chain, and the spare chains go to the domain with the longest chains. The largest domain takes
+the lowest chain numbers. The flops of a domain are then cut into horizontal strips of equal count, one strip
+per chain, and each strip is walked away from the scan ports along its lower half and back along its upper
+half, so both ends of a chain lie near the ports. ``u_req``'s APB flops on ``pclk`` take chain 31 (top bit
+39) and its ``clk`` flops the other 31, so a ``clk`` chain holds about 268 flops at 8 slots and 286 at 12. A
+chain that would end on a synchronizer's first stage ends on the last other flop of its strip instead.
+
+The chain list has one header line per chain followed by its flops from ``scan_in`` on, one a line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - field
+     - meaning
+   * - ``chain INDEX CLOCK LENGTH``
+     - chain number, its clock and its number of flops
+   * - ``SCAN_IN SCAN_OUT``
+     - the level's ports at its ends, ``scan_in[INDEX]`` and ``scan_out[INDEX]``
+   * - ``OUT_INVERTED``
+     - 1 when ``scan_out`` gives the complement of the bit shifted in ``LENGTH`` cycles earlier
+   * - flop line: ``NAME POLARITY``
+     - instance name, and 1 where the flop holds the complement of the bit shifted in
+
 Floorplan
 ---------
 

@@ -22,7 +22,7 @@ BLOCK_LIBS_hudson_lsu := $(FLOW_OUT)/lsu_bank/lsu_bank_@CORNER@.lib $(FLOW_OUT)/
 
 FLOORPLAN_SCRIPTS := $(addprefix flow/,read_lef.tcl read_liberty.tcl top_outline.tcl floorplan.tcl \
   scan_swap.tcl pins.tcl macro_row.tcl top_blocks.tcl pdn_partition.tcl pdn_top.tcl)
-PLACE_SCRIPTS := $(addprefix flow/,read_liberty.tcl top_outline.tcl place.tcl)
+PLACE_SCRIPTS := $(addprefix flow/,read_liberty.tcl top_outline.tcl place.tcl scan_stitch.tcl)
 MODEL_SCRIPTS := $(addprefix flow/,read_liberty.tcl model.tcl)
 IMAGE_SCRIPTS := $(addprefix flow/,read_lef.tcl image.tcl)
 
@@ -49,7 +49,7 @@ place-$(1): floorplan-$(1)
 	  SDC="$$(SDC_$(1))" BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/place.sha256 \
 	  "$$(FLOW_OUT)/$(1)/floorplan.odb $$(SDC_$(1)) $(PLACE_SCRIPTS) flow/$(1).tcl $$(subst @CORNER@,ss,$$(BLOCK_LIBS_$(1)))" \
-	  "$$(FLOW_OUT)/$(1)/place.odb $$(FLOW_OUT)/$(1)/place.def $$(FLOW_OUT)/$(1)/place.v" \
+	  "$$(FLOW_OUT)/$(1)/place.odb $$(FLOW_OUT)/$(1)/place.def $$(FLOW_OUT)/$(1)/place.v $$(FLOW_OUT)/$(1)/scan_chains.txt" \
 	  $$(PNR_RUN) flow/place.tcl
 
 image-$(1): place-$(1)
@@ -91,6 +91,7 @@ check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
 check-floorplan-bad-case:
 	@mkdir -p $(FLOW_OUT)
 	@if LEVEL=lsu_bank DEF=tests/cases/check_floorplan/bad_lsu_bank.def SETTINGS_DIR=tests/cases/check_floorplan \
+	  SCAN_CHAINS=tests/cases/check_floorplan/scan_chains.txt \
 	  FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl \
 	  > $(FLOW_OUT)/check_floorplan_bad_case.log 2>&1; then \
 	  echo "check_floorplan passed a layout that breaks its rules"; exit 1; \

@@ -14,6 +14,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*}
 
 global_placement -timing_driven -density $place_density -random_seed 1
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 estimate_parasitics -placement
 repair_design
 

@@ -1,11 +1,6 @@
 # Synthesis maps to DFFHQN flops only, and each is swapped here for its SDFH twin of the same
-# drive and flavour. SE goes to scan_en, and SI stays open until the chains are stitched.
-#
-# Chains are stitched after global placement, by location. The flops of one clock domain are
-# ordered in a serpentine over the rows and cut into the level's declared chains, none longer
-# than 300. Each SI takes the QN of the flop before it, so a chain inverts at every stage.
-# A chain runs from scan_in[k] to scan_out[k], which replaces the RTL's tie-low, and it must
-# not end on the first stage of a synchronizer, so such a flop moves one place up its chain.
+# drive and flavour. SE goes to scan_en, and SI stays open until the chains are stitched after
+# global placement.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -53,22 +48,3 @@ if {[llength $unswappable] > 0} {
   error "scan_swap: [llength $unswappable] flops have no scan twin, for example [lrange $unswappable 0 4]"
 }
 puts "scan_swap: $swapped flops swapped to SDFH"
-
-# flops per clock domain against the declared chains
-set chain_report [open $::env(OUT)/scan_chains.txt w]
-set needed 0
-foreach clock [all_clocks] {
-  set clock_name [get_name $clock]
-  set flops [llength [get_cells -quiet -filter "ref_name =~ SDFH*" [all_registers -clock $clock_name -edge_triggered]]]
-  if {$flops == 0} {
-    continue
-  }
-  set chains [expr {($flops + 299) / 300}]
-  incr needed $chains
-  puts $chain_report "$clock_name flops $flops chains_needed $chains"
-}
-puts $chain_report "declared $scan_chains needed $needed"
-close $chain_report
-if {$needed > $scan_chains} {
-  puts "WARNING scan_swap: $needed chains of at most 300 flops are needed, the level declares $scan_chains"
-}

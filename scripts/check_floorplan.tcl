@@ -262,53 +262,270 @@ if {$level eq "hudson_lsu"} {
   }
 }
 
-# scan: every flop a scan flop, and stitched chains at most 300 long
+# scan: every flop a scan flop
 if {[llength $plain_flops] > 0} {
   fail "[llength $plain_flops] flops without scan, for example [lrange $plain_flops 0 2]"
 } else {
   pass "all $flops flops are scan flops"
 }
-set next [dict create]
-set heads {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm SI] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getName]
+
+# scan chains as stitched: each traced from scan_in[k] through SI and QN to scan_out[k],
+# through any buffers and inverters that repair put on a link
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc scan_sinks {net inversions} {
+  set sinks {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend sinks [list port [$bterm getName] $inversions]
     }
   }
-  if {$driver eq ""} {
-    lappend heads [$inst getName]
-  } else {
-    dict set next $driver [$inst getName]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend sinks [list flop $inst $inversions]
+      }
+      continue
+    }
+    set step -1
+    if {[regexp {^(BUF|HB)} $master]} {
+      set step 0
+    } elseif {[regexp {^INV} $master]} {
+      set step 1
+    }
+    if {$step < 0} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[scan_sinks [$output getNet] [expr {$inversions + $step}]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# the clock port behind a flop, through clock gates, buffers and inverters
+proc clock_root {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set iterm ""
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal]} {
+          set iterm $candidate
+        }
+      }
+      if {$iterm eq ""} {
+        return ""
+      }
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set traced {}
+array set chain_of {}
+set chain_errors 0
+set portless {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} {
+    lappend portless $index
+    lappend traced {}
+    continue
+  }
+  set order {}
+  set net [$in_port getNet]
+  set end ""
+  while {$net ne "NULL" && [llength $order] <= $flops} {
+    set sinks [scan_sinks $net 0]
+    set next {}
+    set ports {}
+    foreach sink $sinks {
+      lassign $sink kind object inversions
+      if {$kind eq "port" && ![string match scan_out* $object]} {
+        continue
+      }
+      if {$inversions % 2} {
+        fail "chain $index: the link after [llength $order] flops is inverted by its buffering"
+        incr chain_errors
+      }
+      if {$kind eq "flop"} {
+        lappend next $object
+      } else {
+        lappend ports $object
+      }
+    }
+    if {[llength $next] + [llength $ports] != 1} {
+      fail "chain $index: after [llength $order] flops the chain reaches [llength $next] scan inputs and [llength $ports] scan outputs"
+      incr chain_errors
+      break
+    }
+    if {[llength $ports] == 1} {
+      set end [lindex $ports 0]
+      break
+    }
+    set inst [lindex $next 0]
+    set name [plain_name [$inst getName]]
+    if {[info exists chain_of($name)]} {
+      fail "chain $index: $name is already in chain $chain_of($name)"
+      incr chain_errors
+      break
+    }
+    set chain_of($name) $index
+    lappend order $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$end eq ""} {
+    fail "chain $index: scan_in\[$index\] does not reach a scan output"
+    incr chain_errors
+  } elseif {$end ne "scan_out\[$index\]"} {
+    fail "chain $index: scan_in\[$index\] reaches $end"
+    incr chain_errors
+  }
+  set length [llength $order]
+  if {$length == 0} {
+    fail "chain $index holds no flop"
+    incr chain_errors
+  }
+  if {$length > $chain_limit} {
+    fail "chain $index holds $length flops, more than $chain_limit"
+    incr chain_errors
+  }
+  set roots {}
+  foreach inst $order {
+    set root [clock_root $inst]
+    if {$root eq ""} {
+      set root "no clock"
+    }
+    if {$root ni $roots} {
+      lappend roots $root
+    }
+  }
+  if {[llength $roots] > 1} {
+    fail "chain $index mixes clock domains: $roots"
+    incr chain_errors
+  } elseif {[lindex $roots 0] eq "no clock"} {
+    fail "chain $index: its flops trace to no clock port"
+    incr chain_errors
+  }
+  if {$length > 0 && [string match -nocase {*sync*stage1*} [[lindex $order end] getName]]} {
+    fail "chain $index ends on the synchronizer first stage [plain_name [[lindex $order end] getName]]"
+    incr chain_errors
+  }
+  lappend traced [lmap inst $order {plain_name [$inst getName]}]
+}
+if {[llength $portless] > 0} {
+  fail "[llength $portless] chains lack scan_in or scan_out: $portless"
+  incr chain_errors
+}
+set unchained {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![info exists chain_of([plain_name [$inst getName]])]} {
+    lappend unchained [plain_name [$inst getName]]
   }
 }
-if {[llength $heads] == 0 && [dict size $next] == 0} {
-  puts "note chains are not stitched yet, so their lengths are not judged"
+if {[llength $unchained] > 0} {
+  fail "[llength $unchained] scan flops are in no chain, for example [lrange $unchained 0 2]"
+  incr chain_errors
+}
+
+# the chain list that the shift test reads must match the stitched chains
+set list_path ""
+if {[info exists ::env(SCAN_CHAINS)]} {
+  set list_path $::env(SCAN_CHAINS)
+} elseif {[info exists ::env(OUT)]} {
+  set list_path $::env(OUT)/scan_chains.txt
+}
+if {$list_path eq "" || ![file readable $list_path]} {
+  fail "no chain list to judge (set OUT or SCAN_CHAINS)"
+  incr chain_errors
 } else {
-  set longest 0
-  foreach head $heads {
-    set length 1
-    set current $head
-    while {[dict exists $next $current] && $length <= $flops} {
-      set current [dict get $next $current]
-      incr length
+  set listed {}
+  set headers {}
+  set list_file [open $list_path]
+  foreach line [split [read $list_file] \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} {
+      continue
     }
-    set longest [expr {max($longest, $length)}]
-    if {$length > $chain_limit} {
-      fail "chain from $head holds $length flops"
+    if {[lindex $fields 0] eq "chain"} {
+      lappend headers [lrange $fields 1 end]
+      lappend listed {}
+    } elseif {[llength $listed] > 0} {
+      set last [expr {[llength $listed] - 1}]
+      lset listed $last [concat [lindex $listed $last] [list $fields]]
     }
   }
-  if {$longest <= $chain_limit} {
-    pass "[llength $heads] chains, the longest $longest flops"
+  close $list_file
+  if {[llength $listed] != $scan_chains} {
+    fail "the chain list holds [llength $listed] chains, the level declares $scan_chains"
+    incr chain_errors
   }
+  set wrong 0
+  for {set index 0} {$index < min([llength $listed], $scan_chains)} {incr index} {
+    lassign [lindex $headers $index] number clock_name length in_port out_port inverted
+    set entries [lindex $listed $index]
+    set names [lmap entry $entries {lindex $entry 0}]
+    set problem ""
+    if {$number != $index || $in_port ne "scan_in\[$index\]" || $out_port ne "scan_out\[$index\]"} {
+      set problem "its header names chain $number, $in_port and $out_port"
+    } elseif {$length != [llength $entries] || $inverted != [llength $entries] % 2} {
+      set problem "its header gives $length flops and output inversion $inverted for [llength $entries] flops"
+    } elseif {$names ne [lindex $traced $index]} {
+      set problem "its flops differ from the stitched chain"
+    } else {
+      set position 0
+      foreach entry $entries {
+        if {[lindex $entry 1] != $position % 2} {
+          set problem "[lindex $entry 0] has polarity [lindex $entry 1] at position $position"
+          break
+        }
+        incr position
+      }
+    }
+    if {$problem ne ""} {
+      incr wrong
+      fail "chain list, chain $index: $problem"
+    }
+  }
+  incr chain_errors $wrong
+}
+if {$chain_errors == 0} {
+  set lengths [lmap chain $traced {llength $chain}]
+  pass "$scan_chains chains hold all $flops scan flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] long, each in one clock domain and matching the chain list"
 }
 
 if {$failures > 0} {

@@ -7,7 +7,7 @@ DIEAREA ( 0 0 ) ( 134784 60480 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 2456 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 2456 BY 1 STEP 54 0 ;
 ROW ROW_150 asap7sc7p5t 1080 41580 N DO 2456 BY 1 STEP 54 0 ;
-COMPONENTS 307 ;
+COMPONENTS 313 ;
     - data_0 fakeregfile_128x64 + FIXED ( 4710 25800 ) FS ;
     - tag_0 fakeram7_128x64 + PLACED ( 50000 37800 ) N ;
     - held_flop DFFHQNx1_ASAP7_75t_R + PLACED ( 10000 1080 ) N ;
@@ -315,8 +315,14 @@ COMPONENTS 307 ;
     - chain_299 SDFHx1_ASAP7_75t_R + PLACED ( 99650 2700 ) N ;
     - chain_300 SDFHx1_ASAP7_75t_R + PLACED ( 101000 2700 ) N ;
     - chain_301 SDFHx1_ASAP7_75t_R + PLACED ( 102350 2700 ) N ;
+    - u_reset.u_sync.stage2 SDFHx1_ASAP7_75t_R + PLACED ( 104000 2700 ) N ;
+    - u_reset.u_sync.stage1 SDFHx1_ASAP7_75t_R + PLACED ( 106000 2700 ) N ;
+    - link_inverter INVx1_ASAP7_75t_R + PLACED ( 105400 2700 ) N ;
+    - fork_a SDFHx1_ASAP7_75t_R + PLACED ( 108000 2700 ) N ;
+    - fork_b SDFHx1_ASAP7_75t_R + PLACED ( 110000 2700 ) N ;
+    - fork_c SDFHx1_ASAP7_75t_R + PLACED ( 112000 2700 ) N ;
 END COMPONENTS
-PINS 5 ;
+PINS 12 ;
     - slot_bus[0] + NET slot_bus[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -337,8 +343,36 @@ PINS 5 ;
       + PORT
         + LAYER M3 ( -9 -19 ) ( 9 19 )
         + FIXED ( 2061 19 ) N ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M3 ( -9 -19 ) ( 9 19 )
+        + FIXED ( 3000 19 ) N ;
+    - pclk + NET pclk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M3 ( -9 -19 ) ( 9 19 )
+        + FIXED ( 3300 19 ) N ;
+    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M3 ( -9 -19 ) ( 9 19 )
+        + FIXED ( 2277 19 ) N ;
+    - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M3 ( -9 -19 ) ( 9 19 )
+        + FIXED ( 2493 19 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M3 ( -9 -19 ) ( 9 19 )
+        + FIXED ( 4221 19 ) N ;
+    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M3 ( -9 -19 ) ( 9 19 )
+        + FIXED ( 4437 19 ) N ;
+    - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M3 ( -9 -19 ) ( 9 19 )
+        + FIXED ( 4653 19 ) N ;
 END PINS
-NETS 306 ;
+NETS 316 ;
     - slot_bus[0] ( PIN slot_bus[0] ) ( held_flop D ) + USE SIGNAL ;
     - res_data[0] ( PIN res_data[0] ) ( held_flop QN ) + USE SIGNAL ;
     - fill_start ( PIN fill_start ) ( scan_flop D ) + USE SIGNAL ;
@@ -645,5 +679,15 @@ NETS 306 ;
     - chain_net_299 ( chain_298 QN ) ( chain_299 SI ) + USE SIGNAL ;
     - chain_net_300 ( chain_299 QN ) ( chain_300 SI ) + USE SIGNAL ;
     - chain_net_301 ( chain_300 QN ) ( chain_301 SI ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( chain_0 CLK ) ( chain_1 CLK ) ( chain_2 CLK ) ( chain_3 CLK ) ( chain_4 CLK ) ( chain_5 CLK ) ( chain_6 CLK ) ( chain_7 CLK ) ( chain_8 CLK ) ( chain_9 CLK ) ( chain_10 CLK ) ( chain_11 CLK ) ( chain_12 CLK ) ( chain_13 CLK ) ( chain_14 CLK ) ( chain_15 CLK ) ( chain_16 CLK ) ( chain_17 CLK ) ( chain_18 CLK ) ( chain_19 CLK ) ( chain_20 CLK ) ( chain_21 CLK ) ( chain_22 CLK ) ( chain_23 CLK ) ( chain_24 CLK ) ( chain_25 CLK ) ( chain_26 CLK ) ( chain_27 CLK ) ( chain_28 CLK ) ( chain_29 CLK ) ( chain_30 CLK ) ( chain_31 CLK ) ( chain_32 CLK ) ( chain_33 CLK ) ( chain_34 CLK ) ( chain_35 CLK ) ( chain_36 CLK ) ( chain_37 CLK ) ( chain_38 CLK ) ( chain_39 CLK ) ( chain_40 CLK ) ( chain_41 CLK ) ( chain_42 CLK ) ( chain_43 CLK ) ( chain_44 CLK ) ( chain_45 CLK ) ( chain_46 CLK ) ( chain_47 CLK ) ( chain_48 CLK ) ( chain_49 CLK ) ( chain_50 CLK ) ( chain_51 CLK ) ( chain_52 CLK ) ( chain_53 CLK ) ( chain_54 CLK ) ( chain_55 CLK ) ( chain_56 CLK ) ( chain_57 CLK ) ( chain_58 CLK ) ( chain_59 CLK ) ( chain_60 CLK ) ( chain_61 CLK ) ( chain_62 CLK ) ( chain_63 CLK ) ( chain_64 CLK ) ( chain_65 CLK ) ( chain_66 CLK ) ( chain_67 CLK ) ( chain_68 CLK ) ( chain_69 CLK ) ( chain_70 CLK ) ( chain_71 CLK ) ( chain_72 CLK ) ( chain_73 CLK ) ( chain_74 CLK ) ( chain_75 CLK ) ( chain_76 CLK ) ( chain_77 CLK ) ( chain_78 CLK ) ( chain_79 CLK ) ( chain_80 CLK ) ( chain_81 CLK ) ( chain_82 CLK ) ( chain_83 CLK ) ( chain_84 CLK ) ( chain_85 CLK ) ( chain_86 CLK ) ( chain_87 CLK ) ( chain_88 CLK ) ( chain_89 CLK ) ( chain_90 CLK ) ( chain_91 CLK ) ( chain_92 CLK ) ( chain_93 CLK ) ( chain_94 CLK ) ( chain_95 CLK ) ( chain_96 CLK ) ( chain_97 CLK ) ( chain_98 CLK ) ( chain_99 CLK ) ( chain_100 CLK ) ( chain_101 CLK ) ( chain_102 CLK ) ( chain_103 CLK ) ( chain_104 CLK ) ( chain_105 CLK ) ( chain_106 CLK ) ( chain_107 CLK ) ( chain_108 CLK ) ( chain_109 CLK ) ( chain_110 CLK ) ( chain_111 CLK ) ( chain_112 CLK ) ( chain_113 CLK ) ( chain_114 CLK ) ( chain_115 CLK ) ( chain_116 CLK ) ( chain_117 CLK ) ( chain_118 CLK ) ( chain_119 CLK ) ( chain_120 CLK ) ( chain_121 CLK ) ( chain_122 CLK ) ( chain_123 CLK ) ( chain_124 CLK ) ( chain_125 CLK ) ( chain_126 CLK ) ( chain_127 CLK ) ( chain_128 CLK ) ( chain_129 CLK ) ( chain_130 CLK ) ( chain_131 CLK ) ( chain_132 CLK ) ( chain_133 CLK ) ( chain_134 CLK ) ( chain_135 CLK ) ( chain_136 CLK ) ( chain_137 CLK ) ( chain_138 CLK ) ( chain_139 CLK ) ( chain_140 CLK ) ( chain_141 CLK ) ( chain_142 CLK ) ( chain_143 CLK ) ( chain_144 CLK ) ( chain_145 CLK ) ( chain_146 CLK ) ( chain_147 CLK ) ( chain_148 CLK ) ( chain_149 CLK ) ( chain_150 CLK ) ( u_reset.u_sync.stage2 CLK ) ( u_reset.u_sync.stage1 CLK ) ( fork_a CLK ) ( fork_b CLK ) ( fork_c CLK ) + USE SIGNAL ;
+    - pclk ( PIN pclk ) ( chain_151 CLK ) ( chain_152 CLK ) ( chain_153 CLK ) ( chain_154 CLK ) ( chain_155 CLK ) ( chain_156 CLK ) ( chain_157 CLK ) ( chain_158 CLK ) ( chain_159 CLK ) ( chain_160 CLK ) ( chain_161 CLK ) ( chain_162 CLK ) ( chain_163 CLK ) ( chain_164 CLK ) ( chain_165 CLK ) ( chain_166 CLK ) ( chain_167 CLK ) ( chain_168 CLK ) ( chain_169 CLK ) ( chain_170 CLK ) ( chain_171 CLK ) ( chain_172 CLK ) ( chain_173 CLK ) ( chain_174 CLK ) ( chain_175 CLK ) ( chain_176 CLK ) ( chain_177 CLK ) ( chain_178 CLK ) ( chain_179 CLK ) ( chain_180 CLK ) ( chain_181 CLK ) ( chain_182 CLK ) ( chain_183 CLK ) ( chain_184 CLK ) ( chain_185 CLK ) ( chain_186 CLK ) ( chain_187 CLK ) ( chain_188 CLK ) ( chain_189 CLK ) ( chain_190 CLK ) ( chain_191 CLK ) ( chain_192 CLK ) ( chain_193 CLK ) ( chain_194 CLK ) ( chain_195 CLK ) ( chain_196 CLK ) ( chain_197 CLK ) ( chain_198 CLK ) ( chain_199 CLK ) ( chain_200 CLK ) ( chain_201 CLK ) ( chain_202 CLK ) ( chain_203 CLK ) ( chain_204 CLK ) ( chain_205 CLK ) ( chain_206 CLK ) ( chain_207 CLK ) ( chain_208 CLK ) ( chain_209 CLK ) ( chain_210 CLK ) ( chain_211 CLK ) ( chain_212 CLK ) ( chain_213 CLK ) ( chain_214 CLK ) ( chain_215 CLK ) ( chain_216 CLK ) ( chain_217 CLK ) ( chain_218 CLK ) ( chain_219 CLK ) ( chain_220 CLK ) ( chain_221 CLK ) ( chain_222 CLK ) ( chain_223 CLK ) ( chain_224 CLK ) ( chain_225 CLK ) ( chain_226 CLK ) ( chain_227 CLK ) ( chain_228 CLK ) ( chain_229 CLK ) ( chain_230 CLK ) ( chain_231 CLK ) ( chain_232 CLK ) ( chain_233 CLK ) ( chain_234 CLK ) ( chain_235 CLK ) ( chain_236 CLK ) ( chain_237 CLK ) ( chain_238 CLK ) ( chain_239 CLK ) ( chain_240 CLK ) ( chain_241 CLK ) ( chain_242 CLK ) ( chain_243 CLK ) ( chain_244 CLK ) ( chain_245 CLK ) ( chain_246 CLK ) ( chain_247 CLK ) ( chain_248 CLK ) ( chain_249 CLK ) ( chain_250 CLK ) ( chain_251 CLK ) ( chain_252 CLK ) ( chain_253 CLK ) ( chain_254 CLK ) ( chain_255 CLK ) ( chain_256 CLK ) ( chain_257 CLK ) ( chain_258 CLK ) ( chain_259 CLK ) ( chain_260 CLK ) ( chain_261 CLK ) ( chain_262 CLK ) ( chain_263 CLK ) ( chain_264 CLK ) ( chain_265 CLK ) ( chain_266 CLK ) ( chain_267 CLK ) ( chain_268 CLK ) ( chain_269 CLK ) ( chain_270 CLK ) ( chain_271 CLK ) ( chain_272 CLK ) ( chain_273 CLK ) ( chain_274 CLK ) ( chain_275 CLK ) ( chain_276 CLK ) ( chain_277 CLK ) ( chain_278 CLK ) ( chain_279 CLK ) ( chain_280 CLK ) ( chain_281 CLK ) ( chain_282 CLK ) ( chain_283 CLK ) ( chain_284 CLK ) ( chain_285 CLK ) ( chain_286 CLK ) ( chain_287 CLK ) ( chain_288 CLK ) ( chain_289 CLK ) ( chain_290 CLK ) ( chain_291 CLK ) ( chain_292 CLK ) ( chain_293 CLK ) ( chain_294 CLK ) ( chain_295 CLK ) ( chain_296 CLK ) ( chain_297 CLK ) ( chain_298 CLK ) ( chain_299 CLK ) ( chain_300 CLK ) ( chain_301 CLK ) + USE SIGNAL ;
+    - scan_in[1] ( PIN scan_in[1] ) ( u_reset.u_sync.stage2 SI ) + USE SIGNAL ;
+    - sync_link_0 ( u_reset.u_sync.stage2 QN ) ( link_inverter A ) + USE SIGNAL ;
+    - sync_link_1 ( link_inverter Y ) ( u_reset.u_sync.stage1 SI ) + USE SIGNAL ;
+    - scan_out[1] ( PIN scan_out[1] ) ( u_reset.u_sync.stage1 QN ) + USE SIGNAL ;
+    - scan_in[2] ( PIN scan_in[2] ) ( fork_a SI ) + USE SIGNAL ;
+    - fork_link ( fork_a QN ) ( fork_b SI ) ( fork_c SI ) + USE SIGNAL ;
+    - scan_out[0] ( PIN scan_out[0] ) + USE SIGNAL ;
+    - scan_out[2] ( PIN scan_out[2] ) + USE SIGNAL ;
 END NETS
 END DESIGN
