@@ -32,11 +32,13 @@ if {$mode eq "func"} {
   # shift: every scan flop loads its scan input and every clock gate is open
   set_case_analysis 1 [get_ports scan_en]
 } else {
-  # layout only: scan_en is held at 0 in functional capture and changes only between shifts of the 10 ns
-  # shift clock, so its paths get that period (nine cycles of clk) here. sign-off's func and shift modes
-  # do not read this branch and time scan_en themselves.
-  set_multicycle_path -setup 9 -from [get_ports scan_en]
-  set_multicycle_path -hold 8 -from [get_ports scan_en]
+  # layout only: scan_en is held at 0 in functional capture and the scan ports carry data only in shift,
+  # both at the 10 ns shift clock, so their paths get that period (nine cycles of clk) here. sign-off's
+  # func and shift modes do not read this branch and time the scan ports themselves.
+  set_multicycle_path -setup 9 -from [get_ports {scan_en scan_in*}]
+  set_multicycle_path -hold 8 -from [get_ports {scan_en scan_in*}]
+  set_multicycle_path -setup 9 -to [get_ports scan_out*]
+  set_multicycle_path -hold 8 -to [get_ports scan_out*]
 }
 
 # variation
