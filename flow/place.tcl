@@ -24,6 +24,11 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
+# setup repair on the legal placement
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+
 # reports
 set reports $::env(OUT)/reports
 file mkdir $reports
