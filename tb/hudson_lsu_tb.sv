@@ -157,6 +157,8 @@ module hudson_lsu_tb;
   logic [545:0] evict_saved;
   longint evictions_seen;
   int evicted_lines [line_t];
+  logic [1:0] expected_lines [address_t];
+  logic [41:0] miss_trace [$];
   int potential_victims [line_t];
 
   fill_t fill_queue [$];
@@ -448,6 +450,14 @@ module hudson_lsu_tb;
       fail($sformatf("replay request names the next line of %010h size %0d, which the access does not use",
                      access.address, access.size));
     end
+    if (expected_lines.exists(miss_addr)) begin
+      if (miss_lines != expected_lines[miss_addr]) begin
+        fail($sformatf("replay request for %010h port %0d names lines %b, expected %b",
+                       miss_addr, miss_port, miss_lines, expected_lines[miss_addr]));
+      end
+      expected_lines.delete(miss_addr);
+    end
+    miss_trace.push_back({miss_port, miss_addr});
     for (int k = 0; k < 2; k++) begin
       if (miss_lines[k]) begin
         line = line_of(access.address) + line_t'(k);
@@ -507,6 +517,9 @@ module hudson_lsu_tb;
   function automatic void handle_evict();
     line_t line;
     line = evict_addr;
+    if (!stored_lines.exists(line)) begin
+      fail($sformatf("eviction of line %09h, which no store has written", line));
+    end
     if (!potential_victims.exists(line)) begin
       fail($sformatf("eviction of line %09h, which no fill replaced", line));
     end else begin
@@ -903,6 +916,31 @@ module hudson_lsu_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // requests are presented at a falling edge, so one issued now is accepted at the given edge if its port is ready
+  task automatic before_edge(input longint target);
+    @(negedge clk);
+    while (cycle < target - 2) begin
+      @(negedge clk);
+    end
+    if (cycle != target - 2) begin
+      fail($sformatf("edge %0d was already passed when a request was due for it", target));
+    end
+    #0.1;
+  endtask
+
+  task automatic issue_at(input longint target, input int port, input address_t address, input logic [1:0] size,
+                          input logic store, input logic [63:0] data = 64'd0, input int latency = 0,
+                          input logic measure = 1'b0);
+    before_edge(target);
+    issue(port, address, size, store, data, latency, measure);
+  endtask
+
+  task automatic check_edge(input int port, input longint target);
+    if (last_accept_edge[port] != target) begin
+      fail($sformatf("port %0d was meant to be accepted at edge %0d, seen at %0d", port, target, last_accept_edge[port]));
+    end
+  endtask
+
   task automatic wait_core_run(input int limit = 1000);
     int waited;
     waited = 0;
@@ -1030,6 +1068,54 @@ module hudson_lsu_tb;
     settle();
     if (last_accept_edge[2] != last_accept_edge[3] + 1) begin
       fail("store and load meant for consecutive edges were not accepted that way");
+    end
+
+    // the store waits in its port's second slot behind a blocked load, and is released at the edge that
+    // writes a younger load of its bytes, which must not be blocked by it
+    for (int port = 1; port < PORTS; port++) begin
+      longint origin;
+      int reader;
+      reader = (port == 1) ? 2 : 1;
+      origin = cycle + 4;
+      issue_at(origin, 0, near + 40'd16, 2'd2, 1'b1, random64());
+      issue(port, near + 40'd16, 2'd2, 1'b0, 64'd0, HIT_LATENCY + 1, 1'b1);
+      issue_at(origin + 1, port, near + 40'd32, 2'd3, 1'b1, random64());
+      issue_at(origin + 3, reader, near + 40'd32, 2'd3, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+      settle();
+      check_edge(0, origin);
+      check_edge(port, origin + 1);
+      check_edge(reader, origin + 3);
+    end
+
+    // a store starved by ready loads holds back two loads of port 0, the second in slot 4, and two younger
+    // loads then meet on different rows of that bank, where the older must go first and alone
+    for (int pair = 0; pair < 12; pair++) begin
+      longint origin;
+      address_t row;
+      address_t other_row;
+      int bank;
+      int older;
+      int younger;
+      int spare;
+      bank = pair % 4;
+      older = (pair / 4 == 2) ? 2 : 1;
+      younger = (pair / 4 == 0) ? 2 : 3;
+      spare = 6 - older - younger;
+      row = near + 40'(16 * bank);
+      other_row = far + 40'(16 * bank);
+      origin = cycle + 4;
+      issue_at(origin, 0, near + 40'(16 * ((bank + 1) % 4)), 2'd3, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+      issue(1, row, 2'd2, 1'b1, random64());
+      issue_at(origin + 1, 0, row, 2'd2, 1'b0);
+      issue(spare, near + 40'(16 * ((bank + 2) % 4) + 8), 2'd3, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+      issue_at(origin + 2, 0, row + 40'd2, 2'd1, 1'b0);
+      issue(older, other_row + 40'd8, 2'd3, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+      issue(younger, row + 40'd8, 2'd3, 1'b0, 64'd0, HIT_LATENCY + 1, 1'b1);
+      settle();
+      check_edge(spare, origin + 1);
+      check_edge(0, origin + 2);
+      check_edge(older, origin + 2);
+      check_edge(younger, origin + 2);
     end
   endtask
 
@@ -1362,6 +1448,14 @@ module hudson_lsu_tb;
     apb_write_check(MISSES, 32'hFFFF_FFFF, 1'b0);
     apb_read_check(STATUS, 32'h1, "STATUS after a write");
     check_counters(board.accepted - accepted_before, misses_since_reset - misses_before);
+    apb_write_check(MISSES, 32'h0, 1'b0);
+    apb_read_check(ACCESSES, 32'(board.accepted - accepted_before), "ACCESSES after a write to MISSES");
+    apb_write_check(ACCESSES, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(MISSES, 32'(misses_since_reset - misses_before), "MISSES after a write to ACCESSES");
+    apb_write_check(MISSES, 32'h0, 1'b0);
+    apb_read_check(MISSES, 32'(misses_since_reset - misses_before), "MISSES after a write to it");
+    apb_write_check(CTRL, 32'h1, 1'b0);
+    apb_read_check(ACCESSES, 32'(board.accepted - accepted_before), "ACCESSES after a write to CTRL");
     apb_read_check(CTRL, 32'h1, "CTRL after writes elsewhere");
     final_check(1'b0);
     check_counters(board.accepted - accepted_before, misses_since_reset - misses_before);
@@ -1465,10 +1559,172 @@ module hudson_lsu_tb;
     issue(1, {second, 6'd16}, 2'd3, 1'b0);
     drain();
 
+    miss_line_probes();
+    miss_order_probes();
+    for (int round = 0; round < 2; round++) begin
+      replay_before_fill_probe(round);
+    end
+
     miss_ready_percent = 25;
     run_random(400, 40, 4, 2, 20);
     miss_ready_percent = 100;
     final_check();
+  endtask
+
+  // the lines named for each port and each way an access meets its lines
+  task automatic miss_line_probes();
+    line_t first;
+    address_t address;
+    logic [1:0] size;
+    logic [1:0] lines;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int form = 0; form < 5; form++) begin
+        first = {27'h330_0000 + 27'(port * 8 + form), 7'(2 * (port * 5 + form) + 1)};
+        case (form)
+          0: begin
+            load_line(first, port);
+            address = {first, 6'd60};
+            size = 2'd3;
+            lines = 2'b10;
+          end
+          1: begin
+            load_line(first + line_t'(1), port);
+            address = {first, 6'd58};
+            size = 2'd3;
+            lines = 2'b01;
+          end
+          2: begin
+            address = {first, 6'd63};
+            size = 2'd1;
+            lines = 2'b11;
+          end
+          3: begin
+            address = {first, 6'd52};
+            size = 2'd2;
+            lines = 2'b01;
+          end
+          default: begin
+            address = {first, 6'd29};
+            size = 2'd2;
+            lines = 2'b01;
+          end
+        endcase
+        drain();
+        expected_lines[address] = lines;
+        issue(port, address, size, (port + form) % 2 == 1, random64());
+        drain();
+        if (expected_lines.exists(address)) begin
+          fail($sformatf("no replay request came for %010h on port %0d", address, port));
+          expected_lines.delete(address);
+        end
+      end
+    end
+  endtask
+
+  // loads miss while the miss port is held, their lines are filled unasked and the ports are kept busy,
+  // and each replay request must still come once, in load order
+  // four misses are repeated eight times from each port, and each port releases an odd number of accesses
+  // a round, so the last miss of a round lands in every lane entry of every port
+  task automatic miss_order_probes();
+    line_t hit_line;
+    line_t lines [3];
+    address_t address;
+    address_t order [$];
+    int ports [$];
+    longint origin;
+    int count;
+    int rotation;
+    int group;
+    hit_line = {27'h340_0000, 7'd90};
+    load_line(hit_line, 0);
+    drain();
+    for (int round = 0; round < 40; round++) begin
+      count = (round < 8) ? round + 1 : PORTS;
+      rotation = (round < 8) ? 0 : (round - 8) / 8;
+      for (int g = 0; g < 3; g++) begin
+        lines[g] = {27'h341_0000 + 27'(round * 4 + g), 7'(91 + round % 16)};
+      end
+      order.delete();
+      ports.delete();
+      miss_trace.delete();
+      miss_ready_percent = 0;
+      origin = cycle + 4;
+      group = -1;
+      for (int k = 0; k < count; k++) begin
+        if ((rotation + k) / PORTS != group) begin
+          group = (rotation + k) / PORTS;
+          before_edge(origin + group);
+        end
+        address = {lines[group], 6'(16 * ((rotation + k) % PORTS) + k % 12)};
+        order.push_back(address);
+        ports.push_back((rotation + k) % PORTS);
+        issue(ports[k], address, 2'd2, 1'b0);
+      end
+      wait_ports_idle();
+      for (int k = 0; k < count; k++) begin
+        check_edge(ports[k], origin + (rotation + k) / PORTS + ((k + PORTS < count) ? 1 : 0));
+      end
+      cycles(30);
+      for (int g = 0; g <= group; g++) begin
+        fill_queue.push_back('{line: lines[g], way: 2'(g)});
+      end
+      wait_fills_done();
+      for (int k = 0; k < 12 * PORTS; k++) begin
+        issue(k % PORTS, {hit_line, 6'(8 * (k / PORTS % 8))}, 2'd3, 1'b0);
+      end
+      cycles(80);
+      miss_ready_percent = 100;
+      drain();
+      if (miss_trace.size() != order.size()) begin
+        fail($sformatf("%0d misses behind a held miss port gave %0d replay requests", order.size(), miss_trace.size()));
+      end
+      for (int k = 0; k < order.size() && k < miss_trace.size(); k++) begin
+        if (miss_trace[k] != {2'(ports[k]), order[k]}) begin
+          fail($sformatf("replay request %0d of %0d is port %0d addr %010h, expected port %0d addr %010h", k,
+                         order.size(), miss_trace[k][41:40], miss_trace[k][39:0], ports[k], order[k]));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_fills_done();
+    int waited;
+    waited = 0;
+    while (fill_queue.size() > 0 || fill_presenting || fill_outstanding) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("fills did not finish");
+        return;
+      end
+    end
+  endtask
+
+  // a fill that replaces a line waits until every access that the line's fill completed is replayed
+  task automatic replay_before_fill_probe(input int round);
+    line_t line;
+    line_t rival;
+    longint start_misses;
+    line = {27'h350_0000 + 27'(round), 7'(100 + round)};
+    rival = {27'h351_0000 + 27'(round), 7'(100 + round)};
+    fills_allowed = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      issue(p, {line, 6'(16 * p + 4)}, 2'd3, p == round, random64());
+    end
+    wait_fills_queued(PORTS);
+    fill_queue.delete();
+    fill_queue.push_back('{line: line, way: 2'd3});
+    fill_queue.push_back('{line: rival, way: 2'd3});
+    start_misses = misses_seen;
+    fills_allowed = -1;
+    drain();
+    if (misses_seen != start_misses) begin
+      fail($sformatf("accesses completed by the fill of line %09h missed %0d more times", line,
+                     misses_seen - start_misses));
+    end
+    if (way_of(rival) != 3 || way_of(line) >= 0) begin
+      fail($sformatf("line %09h did not replace line %09h in way 3", rival, line));
+    end
   endtask
 
   task automatic wait_fills_queued(input int count);
@@ -1617,6 +1873,8 @@ module hudson_lsu_tb;
     issue(1, {27'h502_0000, 7'd41, 6'd0}, 2'd3, 1'b0);
     drain();
 
+    dirty_sweep();
+
     evict_ready_percent = 30;
     fill_delay_max = 6;
     run_random(500, 70, 7, 2, 10);
@@ -1624,11 +1882,135 @@ module hudson_lsu_tb;
     final_check();
   endtask
 
+  // every set and way filled three times, with a flipping half of the lines written in between
+  function automatic line_t sweep_line(input int group, input int set, input int way);
+    return {27'h510_0000 + 27'(group * WAYS + way), 7'(set)};
+  endfunction
+
+  task automatic dirty_sweep();
+    line_t line;
+    longint start_evictions;
+    int expected;
+    int set;
+    int missing;
+    int wrong;
+    for (int group = 0; group < 3; group++) begin
+      start_evictions = evictions_seen;
+      for (int n = 0; n < SETS; n++) begin
+        set = (group == 2) ? SETS - 1 - n : n;
+        for (int w = 0; w < WAYS; w++) begin
+          load_line(sweep_line(group, set, w), w, (set + w) % PORTS);
+        end
+      end
+      drain();
+
+      if (group > 0) begin
+        expected = 0;
+        missing = 0;
+        wrong = 0;
+        for (set = 0; set < SETS; set++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            line = sweep_line(group - 1, set, w);
+            if ((set + w + group - 1) % 2 == 0) begin
+              expected++;
+              if (!evicted_lines.exists(line)) begin
+                if (missing == 0) begin
+                  fail($sformatf("written line %09h in set %0d way %0d was replaced without an eviction", line, set, w));
+                end
+                missing++;
+              end
+            end else if (evicted_lines.exists(line)) begin
+              if (wrong == 0) begin
+                fail($sformatf("clean line %09h in set %0d way %0d was evicted", line, set, w));
+              end
+              wrong++;
+            end
+          end
+        end
+        if (evictions_seen - start_evictions != expected || missing != 0 || wrong != 0) begin
+          fail($sformatf("sweep %0d gave %0d evictions for %0d written lines, %0d written kept, %0d clean evicted",
+                         group, evictions_seen - start_evictions, expected, missing, wrong));
+        end
+      end
+
+      if (group < 2) begin
+        for (set = 0; set < SETS; set++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            if ((set + w + group) % 2 == 0) begin
+              issue((set + w) % PORTS, {sweep_line(group, set, w), 6'((set * 7 + w * 13) % 57)}, 2'((set + w) % 4),
+                    1'b1, random64());
+            end
+          end
+        end
+        drain();
+      end
+    end
+    check_memory();
+  endtask
+
   task automatic test_clash();
     startup();
     latency_probes();
+    window_probes();
     run_random(300, 50, 2, 1, 70);
     final_check();
+  endtask
+
+  // younger accesses up to six cycles behind a split store that misses on its second line, directly or
+  // behind an access cancelled by it
+  // the failure starts at every edge modulo six, so each cancel window record is used
+  task automatic window_probes();
+    line_t first;
+    address_t base;
+    longint origin;
+    int form;
+    int delay;
+    int phase;
+    for (int n = 0; n < 72; n++) begin
+      first = {27'h360_0000 + 27'(n), 7'(2 * (n % 60))};
+      way_hint[first] = (n < 60) ? 0 : 2;
+      way_hint[first + line_t'(1)] = (n < 60) ? 1 : 3;
+      issue(n % PORTS, {first, 6'd0}, 2'd3, 1'b0);
+    end
+    drain();
+
+    for (int n = 0; n < 72; n++) begin
+      form = n / 36;
+      delay = 1 + n % 6;
+      phase = (n % 36) / 6;
+      first = {27'h360_0000 + 27'(n), 7'(2 * (n % 60))};
+      base = {first, 6'd0};
+      if (way_of(first) < 0) begin
+        fail($sformatf("window probe line %09h is not present", first));
+      end
+      origin = cycle + 4;
+      origin += (phase - origin % 6 + 6) % 6;
+      expected_lines[base + 60] = 2'b10;
+      if (form == 0) begin
+        issue_at(origin, 0, base + 40'd60, 2'd3, 1'b1, random64());
+        issue_at(origin + delay, 1, base + 40'd60, 2'd2, 1'b0);
+        issue_at(origin + delay + 1, 2, base + 40'd62, 2'd0, 1'b1, random64());
+        drain();
+        check_edge(0, origin);
+        check_edge(1, origin + delay);
+        check_edge(2, origin + delay + 1);
+        issue(3, base + 40'd56, 2'd3, 1'b0);
+      end else begin
+        issue_at(origin - 1, 0, base + 40'd60, 2'd3, 1'b1, random64());
+        issue_at(origin, 1, base + 40'd44, 2'd3, 1'b1, random64());
+        issue_at(origin + delay, 2, base + 40'd44, 2'd2, 1'b0);
+        drain();
+        check_edge(0, origin - 1);
+        check_edge(1, origin);
+        check_edge(2, origin + delay);
+        issue(3, base + 40'd40, 2'd3, 1'b0);
+      end
+      drain();
+      if (expected_lines.exists(base + 60)) begin
+        fail($sformatf("the split store at %010h gave no replay request", base + 60));
+        expected_lines.delete(base + 60);
+      end
+    end
   endtask
 
   initial begin
