@@ -173,7 +173,10 @@ module lsu_apb
     .q    (count_enable)
   );
 
+  // The completions reach the counter a cycle late, since they come from the
+  // lanes at the far end of the partition.
   logic [2:0] completed_count;
+  logic [2:0] completed_seen;
 
   always_comb begin
     completed_count = '0;
@@ -184,10 +187,18 @@ module lsu_apb
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      completed_seen <= '0;
+    end else begin
+      completed_seen <= completed_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       accesses <= '0;
       misses <= '0;
     end else if (count_enable) begin
-      accesses <= accesses + 32'(completed_count);
+      accesses <= accesses + 32'(completed_seen);
       misses <= misses + 32'(miss_sent);
     end
   end

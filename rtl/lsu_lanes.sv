@@ -12,10 +12,12 @@ module lsu_lanes
   input  logic [PORTS-1:0][63:0]         released_data,
   input  logic [PORTS-1:0][7:0]          released_id,
   output logic [PORTS-1:0]               port_ok,
-  output logic                           replay_load,
+  output logic                           halt,
+  output logic                           replay_read,
   output slot_t                          replay_slot,
+  output logic                           replay_load,
+  output logic [31:0]                    replay_mask,
   output logic                           replay_fire,
-  output logic [BANKS-1:0]               replay_banks,
   input  logic [BANKS*PORTS-1:0]         out_served,
   input  logic [BANKS*PORTS-1:0]         out_complete,
   input  logic [BANKS*PORTS-1:0]         out_miss,
@@ -50,7 +52,8 @@ module lsu_lanes
   typedef enum logic [1:0] {
     FILL_IDLE,
     FILL_DRAIN,
-    FILL_WAIT
+    FILL_WAIT,
+    FILL_CLEAR
   } fill_state_t;
 
   typedef struct packed {
@@ -78,32 +81,48 @@ module lsu_lanes
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      served_q <= '0;
-      complete_q <= '0;
-      miss_q <= '0;
-      row1_q <= '0;
       fill_req_q <= 1'b0;
       fill_done_q <= 1'b0;
     end else begin
-      served_q <= out_served;
-      complete_q <= out_complete;
-      miss_q <= out_miss;
-      row1_q <= out_row1;
       fill_req_q <= fill_req;
       fill_done_q <= fill_done;
     end
   end
 
+  // Outcomes are captured without reset, which keeps the core reset off the
+  // registers at the bank pins. The banks drive zero while in reset, and the
+  // outcomes are read only through the in-flight queues, which reset empty.
   always_ff @(posedge clk) begin
-    fill_line_q <= fill_line;
+    served_q <= out_served;
+    complete_q <= out_complete;
+    miss_q <= out_miss;
+    row1_q <= out_row1;
   end
+
+  always_ff @(posedge clk) begin
+    if (fill_done) begin
+      fill_line_q <= fill_line;
+    end
+  end
+
+  // An outcome that is not complete stops the release at the next edge. Each
+  // bank's part is registered beside its own pins and the release applies it
+  // last, so no input reaches the release loop unregistered.
+  logic [BANKS-1:0] failing;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      failing[b] <= |(out_served[b*PORTS +: PORTS] & ~out_complete[b*PORTS +: PORTS]);
+    end
+  end
+
+  assign halt = |failing;
 
   // outcome of each port
   logic [PORTS-1:0] served;
   logic [PORTS-1:0] whole;
   logic [PORTS-1:0] missed_row0;
   logic [PORTS-1:0] missed_row1;
-  logic [PORTS-1:0] failing_next;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -111,13 +130,11 @@ module lsu_lanes
       whole[p] = 1'b1;
       missed_row0[p] = 1'b0;
       missed_row1[p] = 1'b0;
-      failing_next[p] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         served[p] = served[p] | served_q[b*PORTS + p];
         whole[p] = whole[p] & (!served_q[b*PORTS + p] | complete_q[b*PORTS + p]);
         missed_row0[p] = missed_row0[p] | (served_q[b*PORTS + p] & miss_q[b*PORTS + p] & !row1_q[b*PORTS + p]);
         missed_row1[p] = missed_row1[p] | (served_q[b*PORTS + p] & miss_q[b*PORTS + p] & row1_q[b*PORTS + p]);
-        failing_next[p] = failing_next[p] | (out_served[b*PORTS + p] & !out_complete[b*PORTS + p]);
       end
     end
   end
@@ -214,15 +231,17 @@ module lsu_lanes
   assign held_index = held_head[INDEX_BITS-1:0];
 
   // serial replay of the held head
-  // The head is chosen in one cycle, read through the shared entry port in the
-  // next (replay_load) and released in the third (replay_fire).
+  // The head is chosen in one cycle and read through the shared entry port in
+  // the next (replay_read). Its second row and mask are formed from registers in
+  // the third (replay_load), and it is released in the fourth (replay_fire).
   fill_state_t fill_state;
   fill_state_t fill_state_next;
   logic head_ready;
   logic replay_start;
   logic replay_done;
   logic replay_busy_next;
-  logic [BANKS-1:0] read_banks;
+  logic [3:0] replay_offset;
+  logic [1:0] replay_size;
 
   assign head_ready = held_valid & (state[held_port][held_index] == HELD) & (lines[held_port][held_index] == 2'b00);
   assign replay_start = head_ready & !replay_busy & (fill_state == FILL_IDLE);
@@ -232,21 +251,19 @@ module lsu_lanes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_busy <= 1'b0;
+      replay_read <= 1'b0;
       replay_load <= 1'b0;
       replay_fire <= 1'b0;
       replay_port <= '0;
       replay_index <= '0;
-      replay_banks <= '0;
     end else begin
       replay_busy <= replay_busy_next;
-      replay_load <= replay_start;
+      replay_read <= replay_start;
+      replay_load <= replay_read;
       replay_fire <= replay_load;
       if (replay_start) begin
         replay_port <= held_port;
         replay_index <= held_index;
-      end
-      if (replay_load) begin
-        replay_banks <= read_banks;
       end
     end
   end
@@ -259,10 +276,19 @@ module lsu_lanes
   logic [MISS_W-1:0] miss_head;
   logic unused_miss_filled;
 
-  always_comb begin
+  // Misses wait a cycle in a register before they enter the queue, which
+  // keeps the outcome decode apart from the queue's write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_push <= '0;
+    end else begin
+      miss_push <= landed_missed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      miss_push[p] = landed_missed[p];
-      miss_push_data[p*MISS_W +: MISS_W] = {2'(p), flight_index[p], landed_lines[p]};
+      miss_push_data[p*MISS_W +: MISS_W] <= {2'(p), flight_index[p], landed_lines[p]};
     end
   end
 
@@ -274,7 +300,10 @@ module lsu_lanes
   logic [1:0] pick_lines;
   logic pick_load;
 
-  assign miss_take = pick_valid & (!mreq_valid | mreq_ready) & !replay_load;
+  // A request is copied only into an empty miss port register, so at most one
+  // leaves every two cycles, and mreq_ready reaches nothing but that
+  // register's clock gate.
+  assign miss_take = pick_valid & !mreq_valid & !replay_read;
   assign pick_load = miss_waiting & (!pick_valid | miss_take);
 
   lsu_queue #(
@@ -309,26 +338,64 @@ module lsu_lanes
   end
 
   // entry read port
-  logic [1:0] read_port;
-  logic [INDEX_BITS-1:0] read_index;
+  // The entry to read is decoded a cycle ahead into one select bit per entry:
+  // the held head for a replay, else the picked replay request.
+  logic [1:0] next_read_port;
+  logic [INDEX_BITS-1:0] next_read_index;
+  logic [PORTS*LANE_DEPTH-1:0] read_select;
   entry_t read_entry;
-  logic [31:0] read_mask;
 
-  assign read_port = replay_load ? replay_port : pick_port;
-  assign read_index = replay_load ? replay_index : pick_index;
-  assign read_entry = entry[read_port][read_index];
-  assign read_mask = access_mask(read_entry.addr[3:0], read_entry.size);
+  always_comb begin
+    if (replay_start) begin
+      next_read_port = held_port;
+      next_read_index = held_index;
+    end else if (pick_load) begin
+      next_read_port = miss_head[MISS_W-1:MISS_W-2];
+      next_read_index = miss_head[INDEX_BITS+1:2];
+    end else begin
+      next_read_port = pick_port;
+      next_read_index = pick_index;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int e = 0; e < LANE_DEPTH; e++) begin
+          read_select[p*LANE_DEPTH + e] <= (next_read_port == 2'(p)) & (next_read_index == INDEX_BITS'(e));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    read_entry = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < LANE_DEPTH; e++) begin
+        read_entry = read_entry | (entry[p][e] & {$bits(entry_t){read_select[p*LANE_DEPTH + e]}});
+      end
+    end
+  end
+
+  // slot 0 takes these fields at the read and the second row and mask a cycle later
   assign replay_slot.id = read_entry.id;
   assign replay_slot.port = replay_port;
   assign replay_slot.store = read_entry.store;
   assign replay_slot.data = read_entry.data;
-  assign replay_slot.mask = read_mask;
-  assign replay_slot.row1 = read_entry.addr[ADDR_BITS-1:4] + 1'b1;
+  assign replay_slot.mask = '0;
+  assign replay_slot.row1 = '0;
   assign replay_slot.row0 = read_entry.addr[ADDR_BITS-1:4];
 
-  assign read_banks = (4'b0001 << read_entry.addr[5:4])
-                    | ((|read_mask[31:16]) ? (4'b0001 << (read_entry.addr[5:4] + 2'd1)) : 4'b0000);
+  always_ff @(posedge clk) begin
+    if (replay_read) begin
+      replay_offset <= read_entry.addr[3:0];
+      replay_size <= read_entry.size;
+    end
+  end
+
+  assign replay_mask = access_mask(replay_offset, replay_size);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -338,8 +405,18 @@ module lsu_lanes
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // miss port registers
+  logic mreq_clk;
+
+  lsu_clock_gate u_mreq_gate (
+    .clk        (clk),
+    .enable     (!rst_n | mreq_ready | miss_take),
+    .test_enable(scan_en),
+    .gclk       (mreq_clk)
+  );
+
+  always_ff @(posedge mreq_clk) begin
+    if (!rst_n || !miss_take) begin
       mreq_valid <= 1'b0;
       mreq_addr <= '0;
       mreq_size <= '0;
@@ -347,7 +424,7 @@ module lsu_lanes
       mreq_id <= '0;
       mreq_port <= '0;
       mreq_lines <= '0;
-    end else if (miss_take) begin
+    end else begin
       mreq_valid <= 1'b1;
       mreq_addr <= read_entry.addr;
       mreq_size <= read_entry.size;
@@ -355,23 +432,42 @@ module lsu_lanes
       mreq_id <= read_entry.id;
       mreq_port <= pick_port;
       mreq_lines <= pick_lines;
-    end else if (mreq_ready) begin
-      mreq_valid <= 1'b0;
-      mreq_addr <= '0;
-      mreq_size <= '0;
-      mreq_store <= 1'b0;
-      mreq_id <= '0;
-      mreq_port <= '0;
-      mreq_lines <= '0;
     end
   end
 
   // fills
   logic flight_empty;
   logic [LINE_BITS-1:0] fill_line_before;
+  logic fill_clear;
+  logic [1:0] filled_lines [PORTS][LANE_DEPTH];
 
   assign flight_empty = !(|flight_valid);
   assign fill_line_before = fill_line_q - 1'b1;
+
+  // The filled line is matched against every held entry in the cycle after
+  // fill_done is taken and the lines are cleared in the next, which keeps the
+  // line compare of all entries off the lane state. The fill window lasts one
+  // cycle longer for it, so the entries that the fill completes still replay
+  // before the next fill is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_clear <= 1'b0;
+    end else begin
+      fill_clear <= fill_done_q;
+    end
+  end
+
+  // an entry whose own request is still queued waits for that request's fill
+  always_ff @(posedge clk) begin
+    if (fill_done_q) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int e = 0; e < LANE_DEPTH; e++) begin
+          filled_lines[p][e][0] <= (state[p][e] == HELD) & !pending[p][e] & (entry[p][e].addr[ADDR_BITS-1:6] == fill_line_q);
+          filled_lines[p][e][1] <= (state[p][e] == HELD) & !pending[p][e] & (entry[p][e].addr[ADDR_BITS-1:6] == fill_line_before);
+        end
+      end
+    end
+  end
 
   // A fill is taken only while the held head cannot replay. Waiting for every
   // held entry to be ineligible would deadlock when a cancelled entry queues
@@ -391,8 +487,11 @@ module lsu_lanes
       end
       FILL_WAIT: begin
         if (fill_done_q) begin
-          fill_state_next = FILL_IDLE;
+          fill_state_next = FILL_CLEAR;
         end
+      end
+      FILL_CLEAR: begin
+        fill_state_next = FILL_IDLE;
       end
       default: begin
         fill_state_next = FILL_IDLE;
@@ -423,7 +522,7 @@ module lsu_lanes
       end
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        write_pointer[p] <= write_pointer[p] + INDEX_BITS'(released[p]);
+        write_pointer[p] <= released[p] ? write_pointer[p] + 1'b1 : write_pointer[p];
         for (int e = 0; e < LANE_DEPTH; e++) begin
           if (released[p] && (write_pointer[p] == INDEX_BITS'(e))) begin
             state[p][e] <= FLIGHT;
@@ -439,10 +538,8 @@ module lsu_lanes
               lines[p][e] <= landed_lines[p];
               pending[p][e] <= missed_row0[p] | missed_row1[p];
             end
-          end else if (fill_done_q && (state[p][e] == HELD) && !pending[p][e]) begin
-            // an entry whose own request is still queued waits for that request's fill
-            lines[p][e][0] <= lines[p][e][0] & (entry[p][e].addr[ADDR_BITS-1:6] != fill_line_q);
-            lines[p][e][1] <= lines[p][e][1] & (entry[p][e].addr[ADDR_BITS-1:6] != fill_line_before);
+          end else if (fill_clear) begin
+            lines[p][e] <= lines[p][e] & ~filled_lines[p][e];
           end
           if (miss_take && (pick_port == 2'(p)) && (pick_index == INDEX_BITS'(e))) begin
             pending[p][e] <= 1'b0;
@@ -474,20 +571,24 @@ module lsu_lanes
   end
 
   // release permission for the next cycle
+  // The entry at the write pointer and the one after it are both checked from
+  // registers, and this cycle's release only picks between them.
   logic stop_next;
 
-  assign stop_next = held_filled_next | (|failing_next) | replay_busy_next | (fill_state_next != FILL_IDLE);
+  assign stop_next = held_filled_next | replay_busy_next | (fill_state_next != FILL_IDLE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_ok <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        logic [INDEX_BITS-1:0] next_pointer;
-        logic free_next;
-        next_pointer = write_pointer[p] + INDEX_BITS'(released[p]);
-        free_next = (state[p][next_pointer] == FREE) | (landed_whole[p] & (flight_index[p] == next_pointer));
-        port_ok[p] <= !stop_next & free_next;
+        logic [INDEX_BITS-1:0] step_pointer;
+        logic free_stay;
+        logic free_step;
+        step_pointer = write_pointer[p] + 1'b1;
+        free_stay = (state[p][write_pointer[p]] == FREE) | (landed_whole[p] & (flight_index[p] == write_pointer[p]));
+        free_step = (state[p][step_pointer] == FREE) | (landed_whole[p] & (flight_index[p] == step_pointer));
+        port_ok[p] <= !stop_next & (released[p] ? free_step : free_stay);
       end
     end
   end

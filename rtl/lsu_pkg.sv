@@ -41,6 +41,11 @@ package lsu_pkg;
     return ones << offset;
   endfunction
 
+  // last byte of an access, counted from byte 0 of its first row (0 to 22)
+  function automatic logic [4:0] access_last(input logic [3:0] offset, input logic [1:0] size);
+    return {1'b0, offset} + ((5'd1 << size) - 5'd1);
+  endfunction
+
   function automatic logic [63:0] rotate_left_bytes(input logic [63:0] value, input logic [2:0] count);
     logic [127:0] doubled;
     doubled = {value, value} << {count, 3'b000};

@@ -69,6 +69,8 @@ module lsu_req
   slot_t [PORTS-1:0] head;
   logic [PORTS-1:0][1:0] head_size;
   logic [PORTS-1:0][3:0] head_offset;
+  logic [PORTS-1:0][4:0] head_last;
+  logic [PORTS-1:0][ROW_BITS-1:0] head_row0_copy;
   logic [PORTS-1:0][BANKS-1:0] head_banks;
   logic [PORTS-1:0] pop;
 
@@ -76,22 +78,25 @@ module lsu_req
     lsu_port #(
       .PORT(2'(p))
     ) u_port (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .core_ready (core_ready),
-      .req_valid  (req_valid[p]),
-      .req_ready  (req_ready[p]),
-      .req_addr   (req_addr[p*ADDR_BITS +: ADDR_BITS]),
-      .req_size   (req_size[p*2 +: 2]),
-      .req_store  (req_store[p]),
-      .req_wdata  (req_wdata[p*64 +: 64]),
-      .req_id     (req_id[p*8 +: 8]),
-      .accepted   (accepted[p]),
-      .pop        (pop[p]),
-      .head       (head[p]),
-      .head_size  (head_size[p]),
-      .head_offset(head_offset[p]),
-      .head_banks (head_banks[p])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .core_ready    (core_ready),
+      .req_valid     (req_valid[p]),
+      .req_ready     (req_ready[p]),
+      .req_addr      (req_addr[p*ADDR_BITS +: ADDR_BITS]),
+      .req_size      (req_size[p*2 +: 2]),
+      .req_store     (req_store[p]),
+      .req_wdata     (req_wdata[p*64 +: 64]),
+      .req_id        (req_id[p*8 +: 8]),
+      .accepted      (accepted[p]),
+      .pop           (pop[p]),
+      .head          (head[p]),
+      .head_size     (head_size[p]),
+      .head_offset   (head_offset[p]),
+      .head_last     (head_last[p]),
+      .head_row0_copy(head_row0_copy[p]),
+      .head_banks    (head_banks[p])
     );
   end
 
@@ -122,6 +127,7 @@ module lsu_req
 
   // slots and release
   logic [PORTS-1:0] port_ok;
+  logic halt;
   logic [PORTS-1:0] released;
   logic [PORTS-1:0][ROW_BITS-1:0] released_row;
   logic [PORTS-1:0][3:0] released_offset;
@@ -129,10 +135,11 @@ module lsu_req
   logic [PORTS-1:0] released_store;
   logic [PORTS-1:0][63:0] released_data;
   logic [PORTS-1:0][7:0] released_id;
-  logic replay_load;
+  logic replay_read;
   slot_t replay_slot;
+  logic replay_load;
+  logic [31:0] replay_mask;
   logic replay_fire;
-  logic [BANKS-1:0] replay_banks;
   logic [SLOTS*SLOT_W-1:0] slot_bus;
   logic [SLOTS-1:0] slot_new;
 
@@ -144,9 +151,12 @@ module lsu_req
     .head           (head),
     .head_size      (head_size),
     .head_offset    (head_offset),
+    .head_last      (head_last),
+    .head_row0_copy (head_row0_copy),
     .head_banks     (head_banks),
     .pop            (pop),
     .port_ok        (port_ok),
+    .halt           (halt),
     .released       (released),
     .released_row   (released_row),
     .released_offset(released_offset),
@@ -154,10 +164,11 @@ module lsu_req
     .released_store (released_store),
     .released_data  (released_data),
     .released_id    (released_id),
-    .replay_load    (replay_load),
+    .replay_read    (replay_read),
     .replay_slot    (replay_slot),
+    .replay_load    (replay_load),
+    .replay_mask    (replay_mask),
     .replay_fire    (replay_fire),
-    .replay_banks   (replay_banks),
     .slot_bus       (slot_bus),
     .slot_new       (slot_new),
     .rel_bank       (rel_bank),
@@ -187,10 +198,12 @@ module lsu_req
     .released_data  (released_data),
     .released_id    (released_id),
     .port_ok        (port_ok),
-    .replay_load    (replay_load),
+    .halt           (halt),
+    .replay_read    (replay_read),
     .replay_slot    (replay_slot),
+    .replay_load    (replay_load),
+    .replay_mask    (replay_mask),
     .replay_fire    (replay_fire),
-    .replay_banks   (replay_banks),
     .out_served     (out_served),
     .out_complete   (out_complete),
     .out_miss       (out_miss),
