@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work. Each finding below was shown with a concrete failing case, and the
 plan was corrected, so the specification carries every fix. Runs named ``+test=NAME`` are runs of the top-level
-testbench ``hudson_lsu_tb``. The pipeline model is the cycle-by-cycle protocol model described in the
-Hudson-LSU specification, section "Protocol models".
+testbench ``hudson_lsu_tb``. The pipeline model and the message model are the two protocol models described
+in the Hudson-LSU specification, section "Protocol models".
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ Hudson-LSU specification, section "Protocol models".
      - serious
      - A missed access never leaves the block. It is held in its lane and replayed, and a store writes all of
        its rows or none. The miss port carries only the request for the line.
-     - the pipeline model, and ``+test=miss_order`` in the store and load forms
+     - the pipeline model, and the split accesses of ``+test=miss`` in the store and load forms
    * - R2
      - A store to a clean line released one cycle before a fill window. The fill reads the tags before the
        dirty update, sees the line clean and overwrites the way the store has just written.
@@ -38,7 +38,8 @@ Hudson-LSU specification, section "Protocol models".
      - serious
      - Dirty bits move to a flop array in each bank (128 sets by 4 ways). The tag macros keep tags and valid
        bits only.
-     - ``+test=store_stride``, followed by evictions of the stored lines
+     - ``+test=evict``, 128 stores at a 16-byte stride into clean lines followed by evictions of the stored
+       lines
    * - R4
      - The tag macros are not cleared by reset. From an all-ones start every way is valid, the first fill
        sends a false eviction, and a load with an all-ones tag hits. From an unknown start ``ld_valid`` is
@@ -117,3 +118,91 @@ Hudson-LSU specification, section "Protocol models".
      - The views used for power are derived by a committed script with the placeholder energies removed, so
        1.5 mW is each SRAM's whole power.
      - sign-off ``power`` report, with 15 mW of macro power per bank
+
+Changes after the review
+------------------------
+
+The architecture was refined after the review. These changes were checked by the two protocol models and the
+testbench rather than by a second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case, or the case that checks it
+     - severity
+     - rule
+     - covered by
+   * - C1
+     - With slots shared by all ports, each head's slot choice depends on the other ports' choices inside
+       the slot-write cycle, and the acceptance order must be kept with age stamps.
+     - moderate
+     - Slot ``s`` belongs to port ``s mod 4``, and a head takes the lowest-numbered own slot that is free or
+       released at this edge.
+     - ``+test=workload`` and ``make bench-slots``, four accesses per cycle at 6, 8 and 12 slots
+   * - C2
+     - Port 0 holds an older request and then store S in its skid, and port 1 accepts load L at S's edge.
+       With every head entering at once, L enters beside the older request, S enters a cycle later as the
+       youngest, and L reads before S writes.
+     - serious
+     - Heads enter by acceptance group. Only the oldest group's heads enter, all of them or none.
+     - the random traffic of ``+test=clash`` and ``+test=random``
+   * - C3
+     - Blocking younger slots per held entry compares every held entry with every slot and arbitrates the
+       re-release inside the one-cycle release loop.
+     - serious
+     - While any entry is held no slot is released, and held entries are replayed one at a time in the
+       order found, each waiting for its outcome.
+     - the pipeline model, ``+test=miss``
+   * - C4
+     - Marking each bank's leader for the banks would add a second ``SLOTS``-bit vector per bank to the release
+       registers and to the partition boundary.
+     - moderate
+     - A bank takes the row of a released group from its lowest-numbered member, since all members share it.
+     - the pipeline model, merged groups in ``+test=workload``
+   * - C5
+     - An access fails in cycle 5 while a younger access to its row is in cycle 4. The failing access's
+       record is written at the end of that cycle, too late, and the younger access completes first.
+     - serious
+     - Cycle 4 also compares with the record being written, the row in cycle 5 with an incomplete member.
+     - the pipeline model, and the window probes of ``+test=clash`` at 1 to 6 cycles behind a failing split
+       store
+   * - C6
+     - A replayed access that meets a window record, such as that of its own earlier failure, is cancelled
+       again although no older access can still be in flight.
+     - moderate
+     - A replay is exempt from the cancel window.
+     - the pipeline model, replays of cancelled accesses in ``+test=clash``
+   * - C7
+     - A split load needing lines A and A+1 misses, and a younger load needing only A misses a cycle later.
+       The fill of A makes the younger entry eligible, no further fill is taken, and the head waits forever.
+     - serious
+     - A fill is taken when no replay is in flight and the held head is not eligible.
+     - both models
+   * - C8
+     - Two loads miss on one line and queue two requests. One fill completes both, and the second request
+       stays queued, one more with each such round.
+     - serious
+     - A held entry becomes eligible only after its own replay request has left the queue, and the queue
+       has one entry per lane entry.
+     - the message model, the misses behind a held miss port with unasked fills in ``+test=miss``
+   * - C9
+     - ``u_bank0``'s fill pins lie about 400 µm of wire from the fill strip, too far for the fill command
+       and share in one cycle.
+     - moderate
+     - Each bank takes the fill through a register stage of its own, ``u_bank0``'s placed halfway along the
+       wire, and the top waits for every bank's victim report.
+     - ``+test=fill_race``, ``+test=evict``, the top's placed timing
+   * - C10
+     - A handler that reads memory for line B before it takes B's eviction returns B without the store.
+     - serious
+     - The data of a fill includes every eviction the handler accepted before the fill handshake.
+     - the message model, and the testbench's miss handler keeps the rule
+   * - C11
+     - A request entering slot 0 while a replay holds slot position 0 overwrites the banks' mirror before the
+       replay's cycle 3.
+     - serious
+     - The slot 0 mirror keeps a replay until its cycle 3, and ``slot_new[0]`` takes slot 0 back only after
+       the replay's release.
+     - the pipeline model

@@ -205,13 +205,27 @@ Load results
 Each accepted load gives exactly one result, ``ld_valid[p]`` for one cycle on the port that accepted it,
 unless a core reset discards it. A store gives no result.
 
-A load accepted at edge 0 that enters a slot at edge 1, hits, and meets no bank conflict, fill or miss shows
-``ld_valid`` in cycle 8 (the result is sampled at edge 8). In a block with no other traffic every hit load
-does so. The specification's limit for this case is 11 cycles, and it also holds when the load waits for an
-older clashing store or for a false clash, which costs one cycle each time. A load also waits for a bank
-conflict, an older access of its own port, a fill, and any miss in the block. Loads are released ahead of
-stores, so under a sustained load stream a store, and a load that clashes with it, can wait without bound in
-the base revision.
+A load accepted at edge 0 that enters a slot at edge 1, hits, and meets no bank conflict, clash, fill or
+miss shows ``ld_valid`` in cycle 8 (the result is sampled at edge 8). In a block with no other traffic every
+hit load does so, and so does every load of the unit-stride streams below. The specification's limit for this
+case is 11 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - hit load, no bank conflict
+     - ``ld_valid`` in cycle
+   * - alone, or in unit-stride streams
+     - 8
+   * - clashing, truly or falsely, with an older store accepted at the same edge
+     - 9
+   * - as above, while another load that is ready takes the release cycle ahead of the store
+     - 10
+
+A load also waits for a bank conflict, an older access of its own port, a fill, and any miss in the block.
+Loads are released ahead of stores, so under a sustained load stream a store, and a load that clashes with
+it, can wait without bound in the base revision.
 
 With every port offered unit-stride 8-byte accesses each cycle, aligned or not, the block accepts four
 accesses per cycle in steady state (``bench_stream_accesses_per_cycle`` at least 4.0).
@@ -222,10 +236,15 @@ Misses, fills and evictions
 Miss port
 ^^^^^^^^^
 
-Each access that misses gives one replay request, in the order the misses are found. An access that misses
-again when it is replayed gives another. ``miss_valid`` stays 1 with its payload unchanged until the request
-is taken. The miss handler may hold ``miss_ready`` at 0 for any time. The block then keeps working, and the
-accesses that missed wait.
+Each access that misses gives one replay request. An access that misses again when it is replayed gives
+another. Requests leave in the order the misses are found, which is the order the accesses were released.
+Among loads alone, or stores alone, that is age order, but a load released ahead of an older store, since
+loads go first, can send its request first.
+
+``miss_valid`` stays 1 with its payload unchanged until the request is taken. The miss handler may hold
+``miss_ready`` at 0 for any time. The block then keeps working, and the accesses that missed wait. The block
+passes at most one request every two cycles toward the miss port. The port's two-entry register stage can
+then offer two requests in consecutive cycles only after ``miss_ready`` has been held at 0.
 
 Fill port
 ^^^^^^^^^
@@ -240,7 +259,8 @@ The miss handler must:
 #. answer every replay request with a fill of each line named in ``miss_lines`` (one accepted fill of a line
    answers every request for that line transferred before it)
 #. choose the way in ``fill_way`` (any of 0 to 3)
-#. present, at the edge that accepts a fill, data that reflects every eviction accepted at an earlier edge
+#. present, at the edge that accepts a fill, data that includes every eviction accepted at an earlier edge,
+   including one accepted after the fill was first offered
 #. take every eviction without waiting for a fill to be accepted
 
 A fill that answers no request is taken like any other. If the handler keeps these rules, every accepted
@@ -298,8 +318,9 @@ Where requests meet
        until the skids and slots are full.
    * - fill to a set or line with accesses in flight
      - Cannot happen. Releases stop until every released access has returned its outcome, the fill is written,
-       and then held accesses waiting for that line are replayed before the next fill is taken. Accesses
-       accepted meanwhile see the filled line.
+       and the held accesses are then replayed in order. The next fill is taken once the first held access
+       waits for a line, so a later held access that this fill completed can miss again and give a new
+       replay request. Accesses accepted meanwhile see the filled line.
    * - fill of a line already present
      - Accepted, nothing written, no eviction. The present copy and its written bytes stay.
    * - fill whose victim is dirty
@@ -321,8 +342,8 @@ running. Each takes effect a few edges after the pin changes, because it passes 
 Core reset alone
 ^^^^^^^^^^^^^^^^
 
-The core domain enters reset within four ``clk`` edges after ``rst_n`` falls. Until then the block works
-normally, and every transfer it makes is genuine. From then on:
+Counting the first ``clk`` edge that samples ``rst_n`` low as edge 1, the core domain is reset at edge 4. Up
+to and including that edge the block works normally, and every transfer it makes is genuine. After it:
 
 * every access still in the block is discarded, with no result or replay request
 * the cache contents are discarded, written bytes included, so the memory seen afterwards is the miss
@@ -433,6 +454,11 @@ Both counters reset only with the core domain. A change of COUNT_EN takes effect
 COUNT_EN held at 1 and no access or replay request pending, ACCESSES equals the number of accesses accepted
 since the core reset, and MISSES the number of transfers on the miss port.
 
+ACCESSES counts an access at the second edge after its outcome reaches ``lsu_req``, which for a load is the
+edge after its result is sampled (edge 9 for a hit load accepted at edge 0). MISSES counts a replay request at
+the edge after the block passes it to the miss port's register stage, so while ``miss_ready`` is held at 0 it
+can be up to two ahead of the transfers on the miss port.
+
 Scan
 ----
 
@@ -465,7 +491,8 @@ Partition ports
 These ports are internal to the design. They are given for the partitions' own testbenches and timing views.
 Every partition output comes from a register. Every partition input is captured in the first register
 behind the pin, except the bank's ``rel``, ``rel_replay`` and ``ok_in``, which are used inside cycles 3 and 5.
-Internal outputs of a slot, port or bank that is not taking part in an access are 0.
+A bank's result, outcome and victim outputs are 0 where they carry nothing. A slot bus position that holds
+no access carries a stale record, or at position 0 port 0's next head, with its ``slot_new`` bit 0.
 
 ``lsu_req``
 ^^^^^^^^^^^
@@ -496,7 +523,8 @@ are 32 bits wide.
    * - ``slot_new_0``, ``_1``, ``_2``
      - out
      - ``SLOTS`` each
-     - slot position written in the previous cycle (or slot 0 taken or given back by a replay)
+     - slot position written in the previous cycle, and bit 0 also in the cycle a replay is released and the
+       cycle after it
    * - ``rel_bank``
      - out
      - 4 × ``SLOTS``
@@ -571,7 +599,7 @@ the synchronized core reset.
    * - ``res_valid``, ``res_data``, ``res_id``
      - out
      - 4, 4 × 64, 4 × 8
-     - per-port result, data zero outside the bytes this bank served
+     - per-port result, data zero outside the bytes this bank served, data and id 0 unless ``res_valid``
    * - ``out_served``, ``out_complete``, ``out_miss``, ``out_row1``
      - out
      - 4 each
@@ -579,7 +607,7 @@ the synchronized core reset.
    * - ``fill_start``
      - in
      - 1
-     - pulse that starts a fill
+     - pulse that starts a fill, from the bank's own fill stage in the top
    * - ``fill_set``, ``fill_tag``, ``fill_way``, ``fill_share``
      - in
      - 7, 27, 2, 128
@@ -587,7 +615,8 @@ the synchronized core reset.
    * - ``vic_valid``
      - out
      - 1
-     - one pulse for each ``fill_start``, when the victim fields are valid
+     - one pulse for each ``fill_start``, when the victim fields are valid (every ``vic_*`` output is 0
+       outside it)
    * - ``vic_present``, ``vic_line_valid``, ``vic_dirty``
      - out
      - 1 each

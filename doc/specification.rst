@@ -20,7 +20,8 @@ each signed off on its own.
      - planned cells
    * - ``hudson_lsu``
      - top
-     - result combine, fill and evict distribution, miss register stage, reset synchronizer, long-wire registers
+     - result combine, fill register and per-bank fill stages, evict buffer, miss register stage, reset
+       synchronizer
      - 10,000
    * - ``lsu_req``
      - ``u_req``
@@ -120,11 +121,12 @@ ends in registers at edge ``n``.
      - work
    * - 0
      - ``lsu_req``
-     - ``req_valid`` and ``req_ready`` both 1, and the port skid captures the request (input delay 390 ps)
+     - ``req_valid`` and ``req_ready`` both 1, and the request is written into its port's skid, as the head
+       with its next row, last byte and rotated data when the skid holds nothing older (input delay 390 ps)
    * - 1
      - ``lsu_req``
-     - mask, rows and rotation of the skid head, its clash, same-row and age bits against every slot and the
-       other heads, and the slot write
+     - mask of the skid head, its byte-range clash test and row-equal bits against every slot and the
+       lower heads of its acceptance group, and the slot write
    * - 2
      - ``lsu_req``
      - release loop and release registers, and every bank's mirror captures the slot bus
@@ -143,13 +145,29 @@ ends in registers at edge ``n``.
      - byte extraction, result and outcome registers
    * - 7
      - top, ``lsu_req``
-     - top ORs the banks' results into the ``ld`` registers, and ``lsu_req`` captures the outcomes
+     - top masks each bank's result by its own ``res_valid`` and ORs them into the ``ld`` registers, and
+       ``lsu_req`` captures the outcomes
    * - 8
      - top port
      - ``ld_valid``, ``ld_data`` and ``ld_id`` driven from registers (output delay 445 ps)
 
-A load that hits with no bank conflict returns in cycle 8, against the specification's limit of 11. The three
-spare cycles are kept for register stages that placement may call for, and each one added is recorded here.
+A load that hits with no bank conflict and meets no older clashing access returns in cycle 8, against the
+specification's limit of 11. The spare cycles are kept for register stages that placement may call for, and
+each one added to the load path is recorded here. A clash adds a cycle for each release that the load waits
+for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12
+
+   * - load that hits
+     - result in cycle
+   * - alone, or in unit-stride streams on all four ports
+     - 8
+   * - blocked by a true or false clash with an older store accepted at the same edge
+     - 9
+   * - blocked as above while an unrelated load takes the release cycle ahead of the store
+     - 10
 
 A bank captures a newly written slot into its mirror at the next edge, which is the earliest edge that can
 release it, and takes the release vector one cycle later. A slot released at an edge can therefore be written
@@ -164,13 +182,22 @@ Ports and skids
 ^^^^^^^^^^^^^^^
 
 Each port has a two-entry skid, so ``req_ready`` is a register. It is 1 when the skid will hold at most one
-entry after the edge, the core is out of reset and every bank has finished its tag sweep. Requests accepted at
-an earlier edge are older. At one edge, the lower port is older.
+entry after the edge and the core is ready, and it first rises two cycles after every bank's ``bank_ready`` is
+1.
+Requests accepted at an earlier edge are older. At one edge, the lower port is older.
 
-Slots belong to ports statically (slot ``s`` to port ``s mod 4``), and the skid heads enter slots together: in
-a cycle either every port that has a head writes it into a slot, or none does. A head goes into the
-lowest-numbered own slot that is free or being released at this edge. This keeps the acceptance order in the
-slots without age stamps, and each port picks its slot without arbitration against the others.
+The skid's first entry is the head register. As a request is written into it, the next row (``row0 + 1``),
+the last byte of the access (``addr[3:0] + size - 1``, 5 bits) and the rotated store data are formed, so the
+compares of cycle 1 start from registers. A copy of the head's ``row0`` serves the compares with slots 4 and
+up, which halves the load on that register.
+
+Slots belong to ports statically (slot ``s`` to port ``s mod 4``). The heads enter the slots by acceptance
+group. A queue of up to eight groups holds, for each edge that accepted a request, the mask of ports that
+accepted one. Only the heads of the oldest group enter, and they enter together: either every port of the
+group has an own slot that is free or being released at this edge, or none enters. A head goes into the
+lowest-numbered own slot that is free or being released. This keeps the acceptance order in the slots without
+age stamps, and each port picks its slot without arbitration against the others. Entry does not wait for the
+release loop to run, so the slots keep filling while releasing is stopped.
 
 Slot state
 ^^^^^^^^^^
@@ -210,28 +237,33 @@ carries the records of all slots.
      - 179
      -
 
-The matrices are registers written at the slot-write edge.
+The pair state below is registered at the slot-write edge. A slot written together with lower heads of its
+group takes its bits against them from the compares between the heads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 78
 
    * - register
      - meaning
-   * - ``use[s][b]``
+   * - ``banks[s][b]``
      - slot ``s`` has a row in bank ``b``
-   * - ``age[s][j]``
-     - slot ``j`` is older than slot ``s``
-   * - ``blk[s][j]``
+   * - ``order``
+     - one bit per slot pair, which of the two is older
+   * - ``blocking[s][j]``
      - ``j`` is older, the two clash, and at least one is a store (cleared when ``j`` is released)
-   * - ``same[s][j][b]``
-     - ``s`` and ``j`` both have a row in bank ``b`` and the two rows are equal in all 36 bits
+   * - ``equal[s][j]``
+     - three row-equal bits, all 36 bits compared: ``row0`` of ``s`` with ``row0`` of ``j``, ``row0`` of
+       ``s`` with ``row1`` of ``j``, and ``row1`` of ``s`` with ``row0`` of ``j``
 
 Two accesses clash when some used row of one and some used row of the other have equal bits 11:4 and their
-16-bit mask halves AND to a non-zero value (row pairs 0-0, 0-1, 1-0 and 1-1). A false clash (equal bits 11:4,
-different rows) costs a cycle but never correctness. The clash bit of a pair is computed once, when the
-younger access is written. A new access is not blocked by an older one that is released at its own write
-edge.
+bytes in those rows overlap (row pairs 0-0, 0-1, 1-0 and 1-1). The bytes of an access in one row form a range,
+so the overlap is tested from the first and last byte of each row, which gives the same result as the AND of
+the 16-bit mask halves. Two second rows agree, in bits 11:4 or in all bits, exactly when the first rows do, so
+three key compares cover the four pairs and ``row1 = row1`` needs no bit of its own.
+A false clash (equal bits 11:4, different rows) costs a cycle but never correctness. The clash bit of a pair
+is computed once, when the younger access is written. A new access is not blocked by an older one that is
+released at its own write edge.
 
 Release loop
 ^^^^^^^^^^^^
@@ -239,16 +271,21 @@ Release loop
 The release loop is the single-cycle loop of the design. Its inputs are registers, and it must close with at
 least 100 ps of slack, kept for the ECO terms.
 
-#. A slot is ready when it is valid, no ``blk`` bit is set in its row, and releasing is not stopped (freeze
-   or fill, below). A port whose lane entry at its write pointer is not free releases nothing.
+#. A slot is ready when it is valid, no ``blocking`` bit is set in its row, and releasing is not stopped
+   (freeze or fill, below). A port whose lane entry at its write pointer is not free releases nothing.
 #. The batch kind is load if any ready slot holds a load, otherwise store.
 #. In each bank the leader is the oldest candidate with a row in that bank. Candidates whose row in that bank
-   equals the leader's are granted with it.
+   equals the leader's are granted with it. The row-equal bit used for a pair in a bank is the one that
+   compares the two slots' rows in that bank.
 #. An access is released only if every one of its rows is granted.
 #. At most one access of each port is released, the oldest, so each result port takes at most one load per
    cycle.
 #. The release registers take one ``SLOTS``-bit vector per bank (``rel_bank``). Released slots are freed,
-   their ``blk`` column is cleared, and each is written into its port's lane.
+   their ``blocking`` column is cleared, and each is written into its port's lane.
+
+The stop and lane-full terms are registered per port a cycle ahead (``port_ok``). A failing outcome captured
+at the last edge stops the release as well, and it is applied last, after both kinds have been resolved, so
+no partition input reaches the loop unregistered.
 
 A bank takes the row of a released group from its lowest-numbered member, since all members share it. No
 leader vector crosses the partition boundary.
@@ -257,9 +294,9 @@ In-flight lanes
 ^^^^^^^^^^^^^^^
 
 Each port has eight lane entries. An entry holds the full request (address, size, kind, rotated data, id), a
-state (free, in flight or held) and two missing-line bits. It is written at release at the port's write
-pointer. Every released access returns exactly one outcome, combined by ``lsu_req`` from the four banks at
-edge 7.
+state (free, in flight or held), two missing-line bits and a bit that marks its replay request as still
+queued. It is written at release at the port's write pointer. Every released access returns exactly one
+outcome, which ``lsu_req`` captures from the four banks at edge 7 and combines in cycle 8.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +320,9 @@ Bank partition
 
 A bank mirrors, for each slot, the row that lies in this bank (``row0`` if its bank bits equal ``bank_id``,
 otherwise ``row1``), a bit saying it is ``row1``, that row's 16-bit mask half, the data, kind, port and id.
-A slot position is captured at an edge only when its ``slot_new`` bit was 1 in the cycle before, through a
-clock gate per slot.
+Only row bits 35:2 are kept, since bits 1:0 equal ``bank_id``. A slot position is captured at an edge only
+when its ``slot_new`` bit was 1 in the cycle before, through a clock gate per slot. Slot position 0 of the bus
+can show a record that has not entered (port 0's head while slot 0 is empty), and ``slot_new[0]`` is 0 then.
 
 In cycle 3 the members of the bank access are the slots set in ``rel``. The bank takes the row of the
 lowest-numbered member and reads both tag macros at its set. For each port it selects the member of that
@@ -294,14 +332,17 @@ for a slot that is not a member, and for a member when the access hits and is no
 ``complete[s]`` is the AND of ``ok_in`` over the four banks, so a split access completes only when both of
 its banks agree. A store group writes the hit way under the OR of the masks of its completing members. In
 cycle 6 each port member gives its result (valid only for a complete load), its outcome (served, complete,
-missed, and which row it was) and its id. Every result and outcome bit of a non-member is 0.
+missed, and which row it was) and its id. ``res_data`` and ``res_id`` are 0 unless ``res_valid`` is 1, and
+every outcome bit of a non-member is 0.
 
 Top level
 ---------
 
-The top ORs the four banks' results into the ``ld`` registers at edge 7. It holds the fill register, the
-evict buffer, a two-entry register stage between ``lsu_req``'s replay requests and the miss port, and the
-core reset synchronizer. Every output of the top comes from a register.
+The top ORs the four banks' results into the ``ld`` registers at edge 7, each bank's data and id masked by
+that bank's own ``res_valid``. The mask stays local to each bank's wires, so no valid formed across the banks
+fans out to the data. The top also holds the fill register, one fill stage per bank, the evict buffer, a
+two-entry register stage between ``lsu_req``'s replay requests and the miss port, and the core reset
+synchronizer. Every output of the top comes from a register.
 
 Ordering rules
 --------------
@@ -325,39 +366,85 @@ age order.
 Cancel window
 ^^^^^^^^^^^^^
 
-When some member of a bank access does not complete in cycle 5, the bank records the row in its window (six
-records, each kept six cycles). In cycle 4 an access is cancelled when its row equals a valid record, or
-equals the row now in cycle 5 while some member there is not complete. The second comparison is needed
-because the record of an access that fails is written at the end of cycle 5, one cycle too late for the access
-right behind it. Six cycles cover every access released before the freeze below takes hold.
+When some member of a bank access does not complete in cycle 5, the bank records the row in its window. The
+window has six records, written in turn one each cycle (empty when nothing failed), so each record is kept
+exactly six cycles. In cycle 4 an access is cancelled when its row equals a valid record or the record being
+written at the end of this cycle, that is the row in cycle 5 while some member there is not complete. The
+second comparison is needed because the record of an access that fails is written at the end of cycle 5, one
+cycle too late for the access right behind it.
 
-A replayed access is never cancelled by the window, because it is the oldest access in the block and would
-otherwise be cancelled by the record of its own earlier failure.
+The window must cover every access released before the freeze below takes hold. The record is written at
+edge 5 of the failing access, its outcome is captured at edge 7, and releasing is stopped from cycle 8, so the
+last access released before the freeze reaches cycle 4 in cycle 9, four cycles after the record. Six records
+leave two cycles spare, and each register stage added on the outcome path uses one of them.
+
+A replayed access is never cancelled by the window. It is the oldest access in the block, so no record can
+order it, and with a longer window or a shorter replay it would meet the record of its own earlier failure.
+A replay also needs no cancel check of its own, because it is never released while an access released before
+the freeze is in flight. The first held entry of a freeze always waits for a fill, since an entry cancelled by
+it is held behind it, and a fill is taken only on an empty pipeline. This follows from the rules here and is
+argued, not model-checked.
 
 Freeze and serial replay
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-No slot is released while the held FIFO is not empty, while an outcome captured this cycle is not complete,
-or while a replay is in flight. Held entries are replayed one at a time, in FIFO order, each waiting for its
-outcome. This keeps the comparison of held entries against slots and their re-release arbitration out of the
-release loop, at the cost of stalling every port during a miss. Misses are not in the throughput target.
+No slot is released while the held FIFO is not empty, while an outcome captured at the last edge is not
+complete, while a replay is in flight, or from the cycle a fill is taken until its missing lines are cleared.
+Outcomes are captured at edge 7, so the freeze takes hold from cycle 8, and the release at edge 7 still goes
+ahead. Held entries are replayed one at a time, in FIFO order, each waiting for its outcome. This keeps the
+comparison of held entries against slots and their re-release arbitration out of the release loop, at the
+cost of stalling every port during a miss. Misses are not in the throughput target.
 
-The head of the held FIFO is eligible when it has no missing lines. When it is eligible, no replay is in
-flight and no fill is draining or in its window, it is loaded into the replay register. In the next cycle its
-content is driven on slot position 0 of the slot bus with ``slot_new[0]`` set. In the cycle after, it is
-released alone on the banks it uses, with ``rel_replay`` set and no slot released. In the following cycle
-``slot_new[0]`` is set again, so the banks take slot 0 back. A complete outcome frees the entry and pops the
-FIFO. Any other outcome leaves it at the head with its lines updated and, if it missed, queues a new replay
-request.
+The head of the held FIFO is eligible when it has no missing lines. A replay takes four cycles from the
+choice of the head to its release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - replay step
+   * - ``n``
+     - the head is eligible, no replay is in flight and no fill is taken, so it is chosen
+   * - ``n + 1``
+     - its lane entry is read through the entry read port that it shares with the miss port, and slot
+       position 0 of the bus takes its address, data, kind, port and id
+   * - ``n + 2``
+     - its second row and mask are formed from registers and complete slot position 0
+   * - ``n + 3``
+     - it is released alone on the banks it uses, with ``rel_replay`` set and no slot released
+   * - ``n + 4``
+     - cycle 3 of the replay in the banks
+
+``slot_new[0]`` is 1 in cycles ``n + 3`` and ``n + 4``. The banks therefore take the replay into their slot 0
+mirror at its release edge, as they take a new slot, and take slot 0 back at the edge that ends the replay's
+cycle 3. No other capture of slot 0 falls between these two edges, so the mirror keeps the replay until the
+banks have read it. A request that enters slot 0 while the replay is being formed reaches the banks with the
+capture at the end of cycle ``n + 4``.
+
+A complete outcome frees the entry and pops the FIFO. Any other outcome leaves it at the head with its lines
+updated and, if it missed, queues a new replay request.
 
 Misses and replay requests
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Replay requests wait in a FIFO in the order their outcomes arrived, and leave on the miss port through a
-two-entry register stage in the top. Each names the access (address, size, kind, id, port) and its missing
-lines. The miss handler must answer every replay request with a fill of each missing line. When a fill of
-line ``F`` is done, every held entry clears missing-line bit 0 if its first line is ``F`` and bit 1 if its
-next line is ``F``.
+Replay requests wait in a FIFO of 32 entries, one for each lane entry, in the order the misses are found. That
+is the order of the outcomes and so the release order, which is age order within one kind. A younger load
+released ahead of an older store, because loads go first, sends its request first.
+
+A miss waits a cycle in a register after its outcome is combined, then is written into the FIFO. The FIFO
+head is taken into a pick register, its lane entry is read through the shared entry read port in the next cycle, and the request
+is copied into the miss port registers (``mreq_*``). A replay read has the read port first. A request is
+copied only into an empty miss port register, so at most one leaves ``lsu_req`` every two cycles, and
+``mreq_ready`` reaches nothing but that register's clock gate. A two-entry register stage in the top drives
+the miss port. Each request names the access (address, size, kind, id, port) and its missing lines. The miss
+handler must answer every replay request with a fill of each missing line.
+
+When a fill of line ``F`` is done, every held entry whose replay request has left the FIFO clears
+missing-line bit 0 if its first line is ``F`` and bit 1 if its next line is ``F``. An entry whose request is
+still queued keeps its lines, so it becomes eligible only after its own request has left, and its lane entry
+is not reused while the FIFO still points at it. Its lines are cleared by a fill of the line that arrives
+after the request has left, which the miss handler always sends.
 
 Fills and evictions
 -------------------
@@ -366,20 +453,28 @@ The top holds one fill register and one evict buffer. ``fill_ready`` is 1 when t
 buffer are both empty, every bank is ready and the core is out of reset. A registered fill raises
 ``fill_req`` to ``lsu_req``.
 
-``lsu_req`` takes the fill when no replay is in flight and no held entry is eligible. It stops releasing
-(drain), and once every released access has returned its outcome it pulses ``fill_go`` and keeps releasing
-stopped until ``fill_done``. No access is therefore between tag read and outcome during a fill.
+``lsu_req`` takes the fill when no replay is in flight and the head of the held FIFO is not eligible (the FIFO
+is empty or its head waits for a line). An eligible entry behind the head does not hold the fill back.
+``lsu_req`` then stops releasing (drain), and once every released access has returned its outcome it pulses
+``fill_go``. The top then starts the fill, and each bank takes it through its own fill stage, a register for
+``fill_start``, set, tag, way and the bank's 128-bit share, so every bank sees ``fill_start`` one cycle after
+the top starts it. No access is between tag read and outcome during a fill.
 
-With ``fill_start`` at edge ``K``, every bank reads both tag macros and the two data macros of the fill's way
-at the set in cycle ``K + 1``. At edge ``K + 2`` it registers the victim: tag, line valid, whether the filled
-line is present in some way, its dirty bit and its 16-byte share. Unless the line is present, the bank writes
-the way's tag field with the valid bit set, writes its share of the new line and clears the dirty bit, by edge
-``K + 3``. The top loads the evict buffer when the line is not present, the victim is valid and any bank's
-share is dirty. It then pulses ``fill_done`` and frees the fill register. A fill whose line is already present
-in some way is acknowledged and changes nothing.
+With ``fill_start`` at edge ``K``, every bank reads both tag macros, the two data macros of the fill's way and
+the way's dirty bit at the set in cycle ``K + 1``. At edge ``K + 2`` it registers the victim: tag, line valid,
+whether the filled line is present in some way, its dirty bit and its 16-byte share. Unless the line is
+present, the bank writes the way's tag field with the valid bit set, writes its share of the new line and
+clears the dirty bit at edge ``K + 3``. The victim reads see the arrays before these writes. ``vic_*`` are 0
+outside the cycle of ``vic_valid``. The top waits for ``vic_valid`` from every bank, loads the evict buffer
+when the line is not present, the victim is valid and any bank's share is dirty, then pulses ``fill_done`` and
+frees the fill register. A fill whose line is already present in some way is acknowledged and changes
+nothing.
 
-Held accesses completed by one fill are replayed before the next fill is taken, since a fill waits while a
-held entry is eligible.
+``lsu_req`` registers ``fill_done``, matches the line against the held entries in the next cycle, and clears
+their missing lines at the edge that ends the cycle after. Releasing stays stopped until that edge. The held
+head completed by one fill is therefore replayed before the next fill is taken. A held entry behind it that
+the same fill completed can miss again if the next fill replaces its line, which costs a replay request but
+never correctness.
 
 Dirty bits are flops in each bank, one for each set and way, set by a store's write in cycle 5 and cleared by
 a fill. The tag macros keep tags and valid bits only, because a single-port tag macro cannot take a write for
@@ -393,12 +488,15 @@ Core reset
 ^^^^^^^^^^
 
 ``rst_n`` resets the core domain alone: cache contents, dirty lines, slots, lanes, held and replay requests,
-and the fill and evict buffers are discarded. While the core domain is in reset, ``req_ready``,
-``fill_ready``, ``ld_valid``, ``miss_valid`` and ``evict_valid`` are 0. After it ends, each bank writes every
-set of both tag macros invalid (128 cycles) before ``bank_ready`` rises, and ``req_ready`` and ``fill_ready``
-stay 0 until every bank is ready. The data macros are not cleared, because a way's data is used for a result or
-an eviction only when its tag is valid. The APB side stays usable: STATUS shows the core reset and counter reads
-complete at once with 0. CTRL is a level crossing, so the core takes its value again when it leaves reset.
+and the fill and evict buffers are discarded. The pin passes a two-flop synchronizer and one register for
+each partition and strip, so the core reset reaches the core's flops at the third ``clk`` edge after
+``rst_n`` falls and clears them at the fourth. From then on ``req_ready``, ``fill_ready``, ``ld_valid``,
+``miss_valid`` and ``evict_valid`` are 0. After ``rst_n`` rises, each bank writes every set of both tag macros
+invalid (128 cycles) before ``bank_ready`` rises, and ``req_ready`` and ``fill_ready`` stay 0 until every bank
+is ready, about 133 cycles after ``rst_n`` rises. The data macros are not cleared, because a way's data is
+used for a result or an eviction only when its tag is valid. The APB side stays usable: STATUS shows the
+core reset and counter reads complete at once with 0. CTRL is a level crossing, so the core takes its value
+again when it leaves reset.
 
 APB reset
 ^^^^^^^^^
@@ -460,7 +558,13 @@ Clocking and test
      - 10 ns, asynchronous to ``clk``
      - APB register block in ``lsu_req``
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz from the tester.
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz from the tester. The
+constraints also have a ``layout`` mode, read only by the layout flow. It has the ``func`` clocks and leaves
+``scan_en`` free, so that hold repair covers the shift paths as well as the functional ones. At the top,
+``scan_en``, ``scan_in`` and ``scan_out`` are then given the shift period (a multicycle of 9 for setup and 8
+for hold), because ``scan_en`` is held at 0 in functional capture and the scan ports carry data only in shift.
+Sign-off times ``func`` and ``shift`` only. The partition budgets of each mode are given in "Partition port
+budgets".
 
 Resets and synchronizers
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -567,33 +671,31 @@ Floorplan
 
 The top's outline is an L. Its bounding box has the vector register file's notch at the lower left. The
 floorplan follows the data flow: requests enter ``u_req`` straight from the notch, the slot bus crosses one
-channel into each near bank, and results reach the notch from both arms. Coordinates are in µm, from the first
-sizes below.
+channel into each near bank, and results reach the notch from both arms. Coordinates are in µm, as placed.
 
 ::
 
-   y=247.5   +------------------------+--------+------------------------+--------+
-             | u_bank0 MY             | upper  | u_bank1 R0             |        |
-             |                        | result |                        |        |
-   y=185.5   +------------------------+--------+------------------------+        |
-             |                     channel, 12 um                       |  fill  |
-   y=173.5   +----------------------------------------------------------+  strip |
-   APB, scan |                        u_req R0                          |        | <- miss,
-   y=147.9   +----------------------------------------------------------+        |    fill,
-   y=145.9   +-- request ports -------+--------+------------------------+        |    evict
-                                      |        | channel, 12 um         |        |
-               notch                  |        +------------------------+        |
-               (register file)        |  res   | u_bank2 MX             |        |
-                                      |  strip +------------------------+        |
-                                 load |        | channel, 12 um         |        |
-                              results |        +------------------------+        |
-                                      |        | u_bank3 MX             |        |
-   y=0                                +--------+------------------------+--------+
-             x=0                    x=137    x=164                    x=299    x=317
+   y=250.9   +--------------------------+----+--------------------------+--+
+             | u_bank0 MY               |    | u_bank1 R0               |  |
+   y=188.7   +--------------------------+    +--------------------------+  |
+             |       channel, 7 um                    [fill stage 0]       |
+   y=181.7   +----------------------------------------------------------+  |
+   APB, scan |                         u_req R0                         |  |
+   y=136.9   +----------------------------------------------------------+  |
+   y=135.2   +-- request ports ------+---+------------------------+-----+  |
+                                     |   | channel, 7 um          |     |  |
+                                     |   +------------------------+     |  | <- miss,
+               notch                 |res| u_bank2 MX             |fill |  |    fill,
+               (register file)       |   +------------------------+strip|  |    evict
+                                load |   | channel, 7 um          |     |  |
+                             results |   +------------------------+     |  |
+                                     |   | u_bank3 MX             |     |  |
+   y=0                               +---+------------------------+-----+--+
+             x=0                 x=126.9 x=137.2              x=272.0    x=287.6
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 24 44
+   :widths: 18 10 24 48
 
    * - instance
      - orient
@@ -601,41 +703,44 @@ sizes below.
      - pins
    * - ``u_bank0``
      - MY
-     - (2, 185.5)
+     - (3.480, 188.736)
      - bus edge at the bottom, results on the right edge
    * - ``u_bank1``
      - R0
-     - (164, 185.5)
+     - (149.328, 188.736)
      - bus edge at the bottom, results on the left edge
    * - ``u_req``
      - R0
-     - (2, 147.9)
-     - Requests on the lower edge left of ``x = 137``. Slot bus copies 0 and 1 on the upper edge under their
-       banks, copy 2 on the lower edge over ``u_bank2``. APB and scan on the left edge, miss and fill control
-       on the right edge.
+     - (3.456, 136.896)
+     - Requests on the lower edge over the notch. Slot bus copies 0 and 1 on the upper edge under their
+       banks, copy 2 on the lower edge over ``u_bank2``. Fill and miss on the lower edge over the fill
+       strip. APB, scan and clocks on the left edge.
    * - ``u_bank2``
      - MX
-     - (164, 73.9)
+     - (137.232, 69.240)
      - bus edge at the top, results on the left edge
    * - ``u_bank3``
      - MX
-     - (164, 2)
+     - (137.232, 1.752)
      - bus edge at the top, results on the left edge
 
 A bank's layout has its bus edge at the bottom and its result edge at the left. The bus edge takes the slot
-bus, release vector, completion exchange, fill and victim signals, outcomes and status, on M3 and M5. The
-result edge drives the four ports' results on M4 and M6.
+bus, release vector, outcomes and status, then the fill and victim signals toward its outer end, on M3 and
+M5. The result edge drives the four ports' results and the completion exchange on M4 and M6.
 
-The top's own logic sits in three strips. The ``res`` strip along the vertical notch edge holds the final
-result combine and the ``ld`` registers. The upper result strip between ``u_bank0`` and ``u_bank1`` ORs those
-two banks' results, and the 292 combined wires cross ``u_req`` on M7 into the ``res`` strip. The ``fill``
-strip along the outer long edge holds the fill register, the evict buffer and the miss register stage, and
-sends each bank its share through the channel beside the bank's bus edge.
+The top's own logic sits in two strips and one region. The ``res`` strip, 6.9 µm wide along the vertical
+notch edge (``x`` from 128.6 to 135.5), holds the result combine and the ``ld`` registers. The results of
+``u_bank0`` and ``u_bank1`` cross ``u_req`` on M7 to reach it. The ``fill`` strip, 10.4 µm wide along the
+outer long edge (``x`` from 273.7 to 284.1, below ``u_req``), holds the fill register, the evict buffer, the
+miss register stage and the fill stages of banks 1 to 3. ``u_bank0``'s fill pins lie at its outer end, about
+400 µm of wire from the fill strip, so its fill stage is held in the channel above ``u_req`` between
+``x = 200`` and ``x = 240``, about halfway along that wire and short of ``u_bank1``'s fill and victim pins.
 
-The top's ports follow the notch: requests on the horizontal notch edge, load results on the vertical notch
-edge, miss, fill and evict on the outer long edge (``x = 317``), and APB, scan, clocks and resets on the far
-short edge (``x = 0``, top arm). Plain channels between partitions are at
-most 12 µm wide. Pins are placed by script from these rules.
+The top's ports follow the notch: requests on the horizontal notch edge, facing ``u_req``'s request pins,
+load results on the vertical notch edge, miss, fill and evict on the outer long edge (``x = 287.6``) below
+``u_req``, and APB, scan, clocks and resets on the far short edge (``x = 0``, top arm). Channels between
+partitions are 7 µm between rows and 11 µm between the upper banks, within the 12 µm allowed. Pins are
+placed by script from these rules.
 
 Slot bus crossings
 ^^^^^^^^^^^^^^^^^^
@@ -660,8 +765,8 @@ against it.
 Sizes and margins
 -----------------
 
-These are the first sizes. The figures that the first synthesis gives replace them before the outline is
-fixed at RTL freeze.
+The cell estimates below planned the block before synthesis. The partitions and the outline are sized from
+the first synthesis, as placed.
 
 Cell area
 ^^^^^^^^^
@@ -701,60 +806,61 @@ reports this figure.
 Partitions
 ^^^^^^^^^^
 
-A bank's macros take 8 × 8.36 × 33.6 + 2 × 16.72 × 21.6 = 2,247 + 722 = 2,969 µm². At 46% its core is
-2,350 / 0.46 + 2,969 = 8,079 µm². Its width is set by the slot bus crossing below at 135 µm (2,500 sites),
-so its height is 8,079 / 135 = 59.8 µm, rounded up to 222 rows of 0.27 µm (59.94 µm). The bank is then
-135 × 59.94 µm at 2,350 / (8,092 − 2,969) = 45.9%.
+Outline widths are multiples of 1.728 µm and heights of 2.16 µm, so that a copy placed R0, MX or MY lands on
+the routing tracks. Each core lies 1.08 µm inside its outline.
 
-``u_req`` spans the top arm under both upper banks, from ``x = 2`` to ``x = 299`` (297 µm). At 52% it needs
-3,922 / 0.52 = 7,543 µm², so 25.4 µm, rounded up to 95 rows (25.65 µm) at 51.5%.
+A bank's macros take 8 × 8.36 × 33.6 + 2 × 16.72 × 21.6 = 2,247 + 722 = 2,969 µm². Its standard cells take
+2,145 µm² once scan flops, taps and the buffers of placement are added to the first synthesis. At 46% its
+core needs 2,145 / 0.46 + 2,969 = 7,632 µm². Its width stays near the 135 µm that the slot bus crossing below
+needs, at 134.784 µm, so its outline is 134.784 × 60.48 µm (a core of 132.624 × 58.32 µm), which leaves a
+pair of rows for the hold buffers at the SRAM pins. The first placement fills 45.2% of it.
+
+``u_req`` spans the top arm under both upper banks, 280.368 µm. Its standard cells take 6,178 µm², which at
+52% needs 11,880 µm², so its core is 278.208 × 42.66 µm and its outline 280.368 × 44.82 µm. The first
+placement fills 52.0% of it.
 
 Outline
 ^^^^^^^
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 22 48 30
 
    * - figure
      - sum (µm)
      - value
    * - width ``W``
-     - 2 + 135 + 27 + 135 + 18
-     - 317 µm
+     - 3.480 + 134.784 + 11.064 + 134.784 + 3.456
+     - 287.568 µm
    * - notch width ``Xn``
-     - 2 + 135
-     - 137 µm
+     - 137.232 − 1.728 − 6.912 − 1.728
+     - 126.864 µm
    * - notch height ``Hn``
-     - 2 + 59.94 + 12 + 59.94 + 12
-     - 145.9 µm
+     - 1.752 + 60.48 + 7.008 + 60.48 + 7.176 − 1.728
+     - 135.168 µm
    * - height ``H``
-     - 145.9 + 2 + 25.65 + 12 + 59.94 + 2
-     - 247.5 µm
+     - 135.168 + 1.728 + 44.82 + 7.02 + 60.48 + 1.728
+     - 250.944 µm
    * - notch share
-     - 137 × 145.9 / (317 × 247.5)
-     - 25.5% of the bounding box
+     - 126.864 × 135.168 / (287.568 × 250.944)
+     - 23.8% of the bounding box
 
-The 2 µm margins keep partition halos off the outline and leave room for the buffer that sign-off asks for
-on every port. The request ports' buffers sit in the 2 µm row under ``u_req``.
-
-The strip widths follow their wire bundles. The upper result strip is 27 µm, because its 292 wires cross
-``u_req`` on M7 alone at 70% of the 0.064 µm tracks (292 × 0.064 / 0.7 = 26.7 µm). Two banks' fill and
-victim shares are 4 × 128 = 512 wires, and with the fill address, way and victim status about 560. The
-``fill`` strip carries them at half of the 64.2 tracks per µm that M3, M5 and M7 give together
-(560 / 32.1 = 17.4 µm), so it is 18 µm wide. A 12 µm channel has 12 × 64.2 = 770 horizontal tracks on M2,
-M4 and M6. The channel above ``u_req`` carries the shares of ``u_bank0`` and ``u_bank1`` (about 560 wires,
-73%) and is the densest. The other two carry one bank's share (about 300 wires, 39%).
+The width is the two upper banks, the 11 µm channel between them and the side margins. The notch ends at the
+``res`` strip, 1.728 µm clear of it and of ``u_bank2``, and its top lies 1.728 µm below ``u_req``, a row in
+which the request ports' buffers sit. The height stacks ``u_bank3``, ``u_bank2`` and ``u_req`` with 7 µm
+channels, then ``u_bank0`` and the top margin. Margins and channels are rounded to the placement grids of the
+copies they border, which gives the odd thousandths. The side margins and the 1.728 µm at the top and bottom
+keep partition halos off the outline and leave room for the buffer that sign-off asks for on every port.
 
 Slot bus width
 ^^^^^^^^^^^^^^
 
 A slot record is 36 + 36 + 32 + 64 + 1 + 2 + 8 = 179 bits, so the bus is 8 × 179 = 1,432 bits at 8 slots and
-2,148 at 12. Over ``u_bank2`` M7 gives 135 / 0.064 = 2,109 tracks. The copy for ``u_bank3`` takes 1,432 bus
+2,148 at 12. Over ``u_bank2`` M7 gives 134.784 / 0.064 = 2,106 tracks. The copy for ``u_bank3`` takes 1,432 bus
 bits and 8 ``slot_new`` bits (68%), and with ``u_bank3``'s release vector, outcomes and completion exchange
 about 1,500 (71%). The rest is left for the M7 landing of the top's grid. At 9 slots the crossing would need
-77% and at 12 slots 2,160 tracks, more than there are. If the first synthesis calls for more than 8 slots, the
-crossing to ``u_bank3`` is planned again before the outline is fixed.
+77% and at 12 slots 2,160 tracks, more than there are, so a count above 8 needs the crossing to ``u_bank3``
+planned again.
 
 IR drop
 ^^^^^^^
@@ -763,9 +869,9 @@ The specification's limit is 3% static drop per rail, 18.9 mV at 0.63 V. A cell 
 drop of the top's grid and of its partition's grid in series, so the limit is shared: 2.5% (15.8 mV) at the
 top and 0.5% (3.2 mV) in each partition. A partition's grid only spreads current a few µm from the M6 pins
 where the top's via stacks land, and its own drop is expected near 0.2%. The top's grid carries the whole
-current over the 50 µm between bumps. The SRAMs alone put 10 × 1.5 mW = 15 mW over a bank's 8,092 µm², which
-is 1.85 W/mm² (5.1 W/mm² over the macros). The kit's reference figure of 2.7% at 1.6 W/mm² with point sources
-50 µm apart scales to 2.7 × 1.85 / 1.6 = 3.1%, more than the whole budget, so the sources are the strap
+current over the 50 µm between bumps. The SRAMs alone put 10 × 1.5 mW = 15 mW over a bank's 8,152 µm², which
+is 1.84 W/mm² (5.1 W/mm² over the macros). The kit's reference figure of 2.7% at 1.6 W/mm² with point sources
+50 µm apart scales to 2.7 × 1.84 / 1.6 = 3.1%, more than the whole budget, so the sources are the strap
 segments under each 16 µm pad, where the bumps contact the grid.
 
 Cycle budget
@@ -820,7 +926,8 @@ above. SLVT cells are at most 25% of each level's cells, and the project's scrip
 Figures from synthesis
 ----------------------
 
-The first synthesis fixes ``SLOTS`` and replaces the estimates above with these figures.
+The first synthesis fixed ``SLOTS`` and replaced the estimates above with these figures, taken at SS with
+``make synth`` and ``make place`` at the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -829,23 +936,30 @@ The first synthesis fixes ``SLOTS`` and replaces the estimates above with these 
    * - figure
      - value
    * - ``SLOTS``
-     - pending first synthesis
+     - 8
    * - ``lsu_bank`` cells and flops
-     - pending first synthesis
+     - 11,492 cells and 3,164 flops synthesized, 13,116 placed, and 10 SRAMs
    * - ``lsu_req`` cells and flops
-     - pending first synthesis
+     - 34,659 cells and 8,413 flops synthesized, 42,237 placed
    * - ``hudson_lsu`` own cells and flops
-     - pending first synthesis
+     - 6,205 cells and 2,174 flops synthesized, 22,569 placed
    * - total cells (banks counted four times)
-     - pending first synthesis
+     - 86,832 synthesized, 117,270 placed, and 40 SRAMs
    * - SLVT share at each level
-     - pending first synthesis
+     - 0.7% (bank), 3.4% (request), 0.2% (top), at synthesis
    * - ``lsu_bank`` size
-     - pending first synthesis
+     - 134.784 by 60.48 um
    * - ``lsu_req`` size
-     - pending first synthesis
+     - 280.368 by 44.82 um
    * - outline (``W``, ``H``, ``Xn``, ``Hn``)
-     - pending first synthesis
+     - 287.568 by 250.944 um, notch 126.864 by 135.168 um
+
+``SLOTS`` stays at 8. The synthesized total is 17% under the 104,000 cells of the requirements and the placed
+total 13% over it, because the top's long wires take about 13,700 repair buffers. At 6 slots the request
+partition loses about 3,300 cells and each bank about 500. At 12 slots the request partition alone reaches
+47,700 cells, over its ceiling of 44,000, and the slot bus of 2,148 bits no longer fits the M7 tracks over a
+bank. The request partition is 57% over its planned 22,000 cells because its 32 lane entries and 38 compare
+units are larger than the plan counted, and the bank is 36% under its planned 18,000.
 
 ECO provisions
 --------------
@@ -859,9 +973,105 @@ the release loop and the APB block, and the release loop keeps its 100 ps of sla
 Protocol models
 ---------------
 
-Two Murphi models check the protocol. The message model covers replay requests, fills and evictions between
-the block and the miss handler, and treats a message that a state does not expect as an error. The pipeline
-model follows the release loop, the bank stages, the cancel window, the freeze, serial replay and the fill
-window cycle by cycle. Both check ownership, data, order and deadlock, and ``make model`` runs them outside
-CI. Their findings, the choices their writer had to make, and what each model leaves out are listed in this
-section. The findings are pending the first model run.
+Two Murphi models check the ordering, miss, replay and fill rules for ownership, data, order and deadlock.
+Both are explicit-state models written at the smallest size at which requests collide, so every reachable
+state of that size is visited. ``make model`` runs them outside CI and fails on an error, a deadlock, a cover
+that is never reached, or a run past 300 s. ``make model-faults`` builds each model once for each of its fault
+cases, which break one rule each, and passes only when every build ends in an error trace. The fault cases
+are listed in the models' own document, "Protocol models".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 16 14
+
+   * - model
+     - scope
+     - states
+     - time
+   * - message
+     - two lane entries, one set of two ways, the replay request queue, the fill and evict ports and a miss
+       handler that answers in any order and into any way, with each access reduced to a lookup
+     - 296,521
+     - 11 s
+   * - pipeline
+     - two ports, two banks, one slot and one lane entry per port, two lines of two rows in one set, cycle
+       by cycle from slot entry through the release loop and cycles 3 to 6 to the outcome at edge 7, with
+       the cancel window, freeze, serial replay and fill sequence
+     - 5,328,766
+     - 121 s
+
+Times are with two verifier threads. The message model treats a message that a state does not expect as an
+error, and also checks that from every state all held entries can complete. The pipeline model checks that
+banks read the mirror of the released access, that a store writes all of its rows or none, that loads return
+the last older store's data, that no access completes ahead of an older one it truly clashes with, and that
+no fill replaces a line a store in flight reaches.
+
+Findings
+^^^^^^^^
+
+Each finding below is a counterexample of a model that the rule beside it closes. The rules are part of this
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 42
+
+   * - id
+     - counterexample
+     - rule
+   * - M1
+     - Port 1 loads 8 bytes at 0x103C (lines 0x1000 and 0x1040), and a load at 0x1030 from port 0 misses
+       one cycle later. The handler fills 0x1000 first, the younger entry becomes eligible, no further fill
+       is taken while it is, and the head waits for 0x1040 forever.
+     - A fill is taken when ``fill_req`` is 1, no replay is in flight and the held head is not eligible.
+       Only the head is then sure to be replayed before the next fill.
+   * - M2
+     - Ports 0 and 1 load 0x2000 and 0x2008 together, both miss and queue two requests. The handler takes
+       one, its fill completes both, and the second request stays queued. Each such round adds one request
+       to the queue, with no bound.
+     - A held entry becomes eligible only after its own replay request has left the queue. The queue needs
+       one entry per lane entry (32).
+   * - M3
+     - A handler that reads memory for line B before it takes B's eviction returns B without the store that
+       made it dirty.
+     - The data of a fill includes every eviction the handler accepted before the fill handshake.
+   * - M4
+     - A request that enters slot 0 while a replay is driven on slot position 0 is captured before the
+       replay's cycle 3, and the banks execute it in place of the replay.
+     - The slot 0 mirror keeps the replay until its cycle 3, and ``slot_new[0]`` takes slot 0 back only in
+       the cycle after the replay's release.
+
+The pipeline model fails with a cancel window of 3 cycles and passes with 4, the bound derived in "Cancel
+window". The design keeps 6.
+
+Decisions
+^^^^^^^^^
+
+The models needed choices that the design follows, each stated in its own section above: the freeze takes
+hold from cycle 8 and the release at edge 7 goes ahead, releasing stays stopped until the missing lines of a
+fill are cleared, a fill's victim reads see the arrays before the fill writes them, a read and a write of one
+data word at one edge return the old word, and a replay has no cancel check.
+
+What the models leave out
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pipeline model is cut down to run in about two minutes. It leaves out:
+
+* a third access in the block at once, so cancel chains and leader choice among three candidates are not
+  covered
+* a second slot or lane entry per port, the skids and slot entry by acceptance group
+* fills of lines already present, and slow ``miss_ready`` and ``evict_ready``, which the message model covers
+* data wider than one bit, on two byte groups per row, and dirty state per bank (one bit per way is kept)
+* accesses other than its six shapes
+* liveness, which the message model checks as a path from every state
+* the ECO revision
+
+The message model has no cycle timing, takes a fill as one step, and treats the top's miss register stage as
+part of the queue.
+
+The pipeline model has shorter replay and fill sequences than the RTL. It takes three cycles from the choice
+of the held head to its release and drives the replay on the bus a cycle before the release, and it clears
+missing lines at the edge that ends the ``fill_done`` cycle. The RTL takes the four cycles of "Freeze and
+serial replay", captures the replay at its release edge, and clears the lines two cycles later. Every added
+cycle lies where releasing is stopped, so the window bound and the rules above keep their margins, but the
+RTL's own timing of these sequences is checked by the testbench only.

@@ -1,0 +1,130 @@
+Runs
+====
+
+Each row is one run that decided something; its record is the file named in the first column. Slack is the
+worst setup slack at SS, TNS the total negative slack, both in ps after global placement with ideal clocks.
+No run has reached clock tree synthesis or routing yet, so hold, overflow and DRC have no figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - level
+     - slack
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells or area
+   * - 01-first-synthesis
+     - fc9f727
+     - synthesis
+     - all
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 87,436 cells (four banks)
+   * - 02-first-placement
+     - fc9f727
+     - placement
+     - ``lsu_bank``
+     - +66.1
+     - 0
+     - -
+     - -
+     - -
+     - 45.2%
+   * - 02-first-placement
+     - fc9f727
+     - placement
+     - ``lsu_req``
+     - -210.7
+     - -39,900
+     - -
+     - -
+     - -
+     - 52.0%
+   * - 02-first-placement
+     - fc9f727
+     - placement
+     - ``hudson_lsu``
+     - -307.0
+     - -7,266
+     - -
+     - -
+     - -
+     - 22,180 placed cells
+   * - 03-top-fill-stage
+     - 2968932
+     - placement
+     - ``hudson_lsu``
+     - -64.6
+     - -217
+     - -
+     - -
+     - -
+     - 22,828 placed cells
+   * - 04-request-timing
+     - b9b2063
+     - placement
+     - ``lsu_req``
+     - +46.6
+     - 0
+     - -
+     - -
+     - -
+     - 34,659 cells, 53.9%
+   * - 05-scan-chains
+     - e97e702
+     - placement
+     - ``lsu_bank``
+     - +67.2
+     - 0
+     - -
+     - -
+     - -
+     - 16 chains of 197 to 198 flops
+   * - 06-mutants
+     - aedf136
+     - function checks
+     - all
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bank 27 of 30, request 28 of 30
+   * - 07-trial-netlist-placement
+     - b9b2063
+     - placement
+     - ``lsu_bank``
+     - +67.2
+     - 0
+     - -
+     - -
+     - -
+     - 13,116 placed cells, 45.2%
+   * - 07-trial-netlist-placement
+     - b9b2063
+     - placement
+     - ``lsu_req``
+     - +46.6
+     - 0
+     - -
+     - -
+     - -
+     - 42,237 placed cells, 53.9%
+   * - 07-trial-netlist-placement
+     - b9b2063
+     - placement
+     - ``hudson_lsu``
+     - -13.8
+     - -13.8
+     - -
+     - -
+     - -
+     - 22,569 placed cells
