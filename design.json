@@ -84,7 +84,9 @@
   "model": "tb/lsu_reference.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "lsu_req",
+    "lsu_bank"
   ],
   "platform": "asap7",
   "flow": {
