@@ -528,6 +528,57 @@ if {$chain_errors == 0} {
   pass "$scan_chains chains hold all $flops scan flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] long, each in one clock domain and matching the chain list"
 }
 
+# macros and blocks legal: inside the die and clear of one another
+set core [$block getDieArea]
+set illegal 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "[$inst getName] lies outside the die"
+    incr illegal
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set first [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set second [[lindex $macros $j] getBBox]
+    if {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] &&
+        [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
+      fail "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+      incr illegal
+    }
+  }
+}
+if {$illegal == 0} {
+  pass "[llength $macros] macros inside the die and clear of one another"
+}
+
+# every supply pin on a supply net
+set open_supplies 0
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      incr open_supplies
+      if {$open_supplies <= 5} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is not on a supply net"
+      }
+    }
+  }
+}
+if {$supply_pins == 0} {
+  fail "no supply pins found"
+} elseif {$open_supplies == 0} {
+  pass "all $supply_pins supply pins on supply nets"
+} elseif {$open_supplies > 5} {
+  fail "[expr {$open_supplies - 5}] more supply pins off their nets"
+}
+
 if {$failures > 0} {
   puts "check_floorplan $level: $failures failures"
   exit 1

@@ -9,7 +9,7 @@ ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 2456 BY 1 STEP 54 0 ;
 ROW ROW_150 asap7sc7p5t 1080 41580 N DO 2456 BY 1 STEP 54 0 ;
 COMPONENTS 313 ;
     - data_0 fakeregfile_128x64 + FIXED ( 4710 25800 ) FS ;
-    - tag_0 fakeram7_128x64 + PLACED ( 50000 37800 ) N ;
+    - tag_0 fakeram7_128x64 + PLACED ( 6000 30000 ) N ;
     - held_flop DFFHQNx1_ASAP7_75t_R + PLACED ( 10000 1080 ) N ;
     - scan_flop SDFHx1_ASAP7_75t_R + PLACED ( 12000 1080 ) N ;
     - tap_0 TAPCELL_ASAP7_75t_R + PLACED ( 1080 1080 ) N ;
