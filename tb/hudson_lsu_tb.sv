@@ -145,8 +145,10 @@ module hudson_lsu_tb;
   logic measured [PORTS][logic [7:0]];
   int max_latency;
   int measured_loads;
+  longint last_result_edge [PORTS];
 
   int miss_ready_percent;
+  int miss_take_limit;
   logic miss_waiting;
   logic [54:0] miss_saved;
   longint misses_seen;
@@ -169,6 +171,7 @@ module hudson_lsu_tb;
   longint fill_accept_edge;
   longint fill_accept_evictions;
   logic fill_accept_evict_busy;
+  logic early_fill_offer;
   int fills_allowed;
   int fill_delay_max;
   int fill_delay_left;
@@ -212,6 +215,7 @@ module hudson_lsu_tb;
       presenting[p] = 1'b0;
       next_id[p] = 8'(p * 64);
       last_accept_edge[p] = 0;
+      last_result_edge[p] = 0;
       first_cycle_accepted[p] = 1'b0;
       expect_latency[p].delete();
       measured[p].delete();
@@ -222,6 +226,7 @@ module hudson_lsu_tb;
     max_latency = 0;
     measured_loads = 0;
     miss_ready_percent = 100;
+    miss_take_limit = -1;
     miss_waiting = 1'b0;
     misses_seen = 0;
     misses_since_reset = 0;
@@ -240,6 +245,7 @@ module hudson_lsu_tb;
     redundant_fills = 0;
     fill_accept_evictions = 0;
     fill_accept_evict_busy = 1'b0;
+    early_fill_offer = 1'b0;
     clear_shadow();
     activity_edge = 0;
     apb_checking = 1'b0;
@@ -404,6 +410,7 @@ module hudson_lsu_tb;
         end
       end else if (core_state == CORE_RUN || core_state == CORE_GRACE) begin
         activity_edge = cycle;
+        last_result_edge[p] = cycle + 1;
         message = board.result(p, id, data, cycle + 1, access);
         if (trace) begin
           $display("%0d result port %0d id %02h data %016h", cycle + 1, p, id, data);
@@ -485,7 +492,7 @@ module hudson_lsu_tb;
   function automatic void serve_misses();
     logic ready;
     logic [54:0] payload;
-    ready = ($urandom_range(99) < miss_ready_percent);
+    ready = ($urandom_range(99) < miss_ready_percent) && miss_take_limit != 0;
     miss_ready = ready;
     payload = {miss_addr, miss_size, miss_store, miss_id, miss_port, miss_lines};
     if (miss_valid) begin
@@ -496,6 +503,9 @@ module hudson_lsu_tb;
       if (ready) begin
         if (!initial_reset && (core_state == CORE_RUN || core_state == CORE_GRACE)) begin
           handle_miss();
+        end
+        if (miss_take_limit > 0) begin
+          miss_take_limit--;
         end
         miss_waiting = 1'b0;
       end else begin
@@ -601,7 +611,8 @@ module hudson_lsu_tb;
     fills_accepted++;
   endfunction
 
-  // one fill at a time, and never one of a line whose eviction waits, so fill data is never stale
+  // one fill at a time, and normally never one of a line whose eviction waits
+  // the data of a presented fill is read again every cycle, so it includes an eviction taken after the offer
   function automatic void drive_fills();
     logic evicted_since;
     evicted_since = evict_valid && (!fill_accept_evict_busy || evictions_seen > fill_accept_evictions);
@@ -613,7 +624,7 @@ module hudson_lsu_tb;
       fill_delay_left = (fill_delay_max > 0) ? $urandom_range(fill_delay_max) : 0;
     end
     if (!fill_presenting && !fill_outstanding && fill_queue.size() > 0 && fills_allowed != 0
-        && core_state == CORE_RUN && !(evict_valid && evict_addr == fill_queue[0].line)) begin
+        && core_state == CORE_RUN && (early_fill_offer || !(evict_valid && evict_addr == fill_queue[0].line))) begin
       if (fill_delay_left > 0) begin
         fill_delay_left--;
       end else begin
@@ -624,11 +635,12 @@ module hudson_lsu_tb;
         end
         fill_addr = fill_current.line;
         fill_way = fill_current.way;
-        fill_data = board.next_level.read_line(fill_current.line);
       end
     end
     fill_valid = fill_presenting;
-    if (!fill_presenting) begin
+    if (fill_presenting) begin
+      fill_data = board.next_level.read_line(fill_current.line);
+    end else begin
       fill_addr = idle_junk ? 34'({$urandom(), $urandom()}) : '0;
       fill_way = idle_junk ? 2'($urandom()) : '0;
       fill_data = idle_junk ? {16{$urandom()}} : '0;
@@ -1564,6 +1576,8 @@ module hudson_lsu_tb;
     for (int round = 0; round < 2; round++) begin
       replay_before_fill_probe(round);
     end
+    fill_order_probes();
+    replay_queue_probes();
 
     miss_ready_percent = 25;
     run_random(400, 40, 4, 2, 20);
@@ -1740,6 +1754,172 @@ module hudson_lsu_tb;
     end
   endtask
 
+  task automatic check_miss_trace(input logic [41:0] expected [$], input string label);
+    if (miss_trace.size() != expected.size()) begin
+      fail($sformatf("%s: %0d replay requests, expected %0d", label, miss_trace.size(), expected.size()));
+    end
+    for (int k = 0; k < miss_trace.size() && k < expected.size(); k++) begin
+      if (miss_trace[k] != expected[k]) begin
+        fail($sformatf("%s: replay request %0d is port %0d addr %010h, expected port %0d addr %010h", label, k,
+                       miss_trace[k][41:40], miss_trace[k][39:0], expected[k][41:40], expected[k][39:0]));
+      end
+    end
+  endtask
+
+  // a split load misses both lines and a younger load of its first line follows one edge later, and the
+  // handler sends the two fills far apart, in either order
+  task automatic fill_order_probes();
+    address_t base;
+    address_t younger;
+    line_t first;
+    line_t lines [2];
+    logic [41:0] expected [$];
+    logic [7:0] older_id;
+    logic [7:0] younger_id;
+    longint origin;
+    int delay;
+    for (int round = 0; round < 8; round++) begin
+      base = 40'h00_0000_1000 + 40'(round) * 40'h10_0000;
+      first = line_of(base);
+      younger = (round < 4) ? base + 40'h30 : base;
+      lines[0] = (round % 2 == 0) ? first : first + line_t'(1);
+      lines[1] = (round % 2 == 0) ? first + line_t'(1) : first;
+      delay = (round / 2 % 2 == 0) ? 400 : 60;
+      way_hint[first] = round % WAYS;
+      way_hint[first + line_t'(1)] = (round + 1) % WAYS;
+
+      // on the older load's row the younger is also cancelled, but its own lookup misses all the same
+      expected.delete();
+      expected.push_back({2'd1, base + 40'h3C});
+      expected.push_back({2'd0, younger});
+      expected_lines[base + 40'h3C] = 2'b11;
+      expected_lines[younger] = 2'b01;
+
+      miss_trace.delete();
+      fills_allowed = 0;
+      origin = cycle + 4;
+      issue_at(origin, 1, base + 40'h3C, 2'd3, 1'b0);
+      issue_at(origin + 1, 0, younger, 2'd3, 1'b0);
+      wait_ports_idle();
+      check_edge(1, origin);
+      check_edge(0, origin + 1);
+      older_id = current_id[1];
+      younger_id = current_id[0];
+      wait_fills_queued(expected.size() + 1);
+      cycles(20);
+      check_miss_trace(expected, $sformatf("fill order round %0d", round));
+
+      fill_queue.delete();
+      fill_queue.push_back('{line: lines[0], way: 2'(way_hint[lines[0]])});
+      fills_allowed = -1;
+      wait_fills_done();
+      fills_allowed = 0;
+      cycles(delay);
+      if (!board.load_outstanding(1, older_id) || !board.load_outstanding(0, younger_id)) begin
+        fail($sformatf("fill order round %0d: a load completed with line %09h still missing (older %0s, younger %0s)",
+                       round, lines[1], board.load_outstanding(1, older_id) ? "waiting" : "done",
+                       board.load_outstanding(0, younger_id) ? "waiting" : "done"));
+      end
+      if (fill_queue.size() != 0 || miss_trace.size() != expected.size()) begin
+        fail($sformatf("fill order round %0d: %0d replay requests while line %09h was withheld", round,
+                       miss_trace.size() - expected.size(), lines[1]));
+      end
+
+      fill_queue.push_back('{line: lines[1], way: 2'(way_hint[lines[1]])});
+      fills_allowed = -1;
+      drain();
+      check_miss_trace(expected, $sformatf("fill order round %0d after both fills", round));
+      for (int k = 0; k < expected.size(); k++) begin
+        if (expected_lines.exists(expected[k][39:0])) begin
+          expected_lines.delete(expected[k][39:0]);
+        end
+      end
+    end
+  endtask
+
+  // two loads of one row miss together, and the handler takes only one request before the fill
+  task automatic replay_queue_probes();
+    address_t base;
+    line_t line;
+    logic [41:0] expected [$];
+    int named [logic [41:0]];
+    int lines_named [line_t];
+    int waited;
+    longint origin;
+
+    // one request taken, miss_ready held low while the fill is written, then released
+    for (int round = 0; round < 40; round++) begin
+      base = 40'h00_0000_2000 + 40'(64 * round);
+      miss_trace.delete();
+      miss_take_limit = 1;
+      origin = cycle + 4;
+      issue_at(origin, 0, base, 2'd3, 1'b0);
+      issue(1, base + 40'd8, 2'd3, 1'b0);
+      wait_ports_idle();
+      check_edge(0, origin);
+      check_edge(1, origin);
+      waited = 0;
+      while (miss_take_limit != 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (miss_take_limit != 0) begin
+        fail($sformatf("replay queue round %0d: no replay request came", round));
+      end
+      wait_fills_done();
+      cycles(40);
+      miss_take_limit = -1;
+      drain();
+      expected.delete();
+      expected.push_back({2'd0, base});
+      expected.push_back({2'd1, base + 40'd8});
+      check_miss_trace(expected, $sformatf("replay queue round %0d", round));
+    end
+
+    // the handler lags, taking one request a round while every round adds two misses
+    miss_trace.delete();
+    miss_take_limit = 0;
+    for (int round = 0; round < 40; round++) begin
+      base = 40'h00_0004_0000 + 40'(64 * round);
+      issue(0, base, 2'd3, 1'b0);
+      issue(1, base + 40'd8, 2'd3, 1'b0);
+      miss_take_limit = 1;
+      cycles(40);
+    end
+    miss_take_limit = -1;
+    drain();
+    for (int k = 0; k < miss_trace.size(); k++) begin
+      base = miss_trace[k][39:0];
+      if (base < 40'h00_0004_0000 || base >= 40'h00_0004_0000 + 40'(64 * 40)
+          || base[5:0] != 6'(8 * miss_trace[k][41:40]) || miss_trace[k][41:40] > 2'd1) begin
+        fail($sformatf("lagging handler: replay request port %0d addr %010h names no load of the rounds",
+                       miss_trace[k][41:40], base));
+      end
+      if (named.exists(miss_trace[k])) begin
+        fail($sformatf("lagging handler: load port %0d addr %010h named by two replay requests",
+                       miss_trace[k][41:40], base));
+      end
+      named[miss_trace[k]] = 1;
+      lines_named[line_of(base)] = 1;
+    end
+    for (int round = 0; round < 40; round++) begin
+      line = line_of(40'h00_0004_0000 + 40'(64 * round));
+      if (!lines_named.exists(line)) begin
+        fail($sformatf("lagging handler: no replay request named line %09h", line));
+      end
+      if (way_of(line) < 0) begin
+        fail($sformatf("lagging handler: line %09h is not present after the rounds", line));
+      end
+    end
+    $display("replay queue: lagging handler took %0d replay requests for 80 loads", miss_trace.size());
+
+    // the block is back to plain hits
+    for (int p = 0; p < PORTS; p++) begin
+      issue(p, 40'h00_0004_0000 + 40'(64 * (3 * p + 1) + 16 * p), 2'd3, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+      settle();
+    end
+  endtask
+
   // fills against in-flight stores
   task automatic test_fill_race();
     line_t target;
@@ -1874,6 +2054,7 @@ module hudson_lsu_tb;
     drain();
 
     dirty_sweep();
+    evict_refill_probes();
 
     evict_ready_percent = 30;
     fill_delay_max = 6;
@@ -1948,10 +2129,84 @@ module hudson_lsu_tb;
     check_memory();
   endtask
 
+  // a dirty line is evicted with evict_ready held low, a load then misses on it, and the handler offers the
+  // line's fill before it takes the eviction
+  task automatic evict_refill_probes();
+    line_t dirty;
+    line_t other;
+    address_t reader;
+    logic [7:0] reader_id;
+    int reader_port;
+    int waited;
+    for (int round = 0; round < 4; round++) begin
+      dirty = {27'h520_0000 + 27'(round), 7'(70 + round)};
+      other = {27'h521_0000 + 27'(round), 7'(70 + round)};
+      reader = {dirty, 6'(8 * round + 4 + 6 * (round % 2))};
+      reader_port = (round + 3) % PORTS;
+      load_line(dirty, round);
+      drain();
+      issue(round % PORTS, {dirty, 6'(8 * round)}, 2'd3, 1'b1, random64());
+      issue((round + 1) % PORTS, {dirty, 6'(8 * round + 13)}, 2'd1, 1'b1, random64());
+      drain();
+
+      evict_ready_percent = 0;
+      early_fill_offer = 1'b1;
+      way_hint[other] = round;
+      way_hint[dirty] = (round + 1) % WAYS;
+      issue((round + 2) % PORTS, {other, 6'd0}, 2'd3, 1'b0);
+      waited = 0;
+      while (!evict_valid && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!evict_valid || evict_addr != dirty) begin
+        fail($sformatf("evict refill round %0d: the fill of line %09h did not offer line %09h for eviction",
+                       round, other, dirty));
+      end
+
+      expected_lines[reader] = 2'b01;
+      issue(reader_port, reader, 2'd3, 1'b0);
+      wait_ports_idle();
+      reader_id = current_id[reader_port];
+      waited = 0;
+      while (!(fill_presenting && fill_current.line == dirty) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!fill_presenting) begin
+        fail($sformatf("evict refill round %0d: no fill of line %09h was offered", round, dirty));
+      end
+      repeat (12) begin
+        @(negedge clk);
+        if (fill_ready || !evict_valid) begin
+          fail($sformatf("evict refill round %0d: fill_ready %b evict_valid %b while the eviction is held",
+                         round, fill_ready, evict_valid));
+        end
+      end
+      if (!board.load_outstanding(reader_port, reader_id)) begin
+        fail($sformatf("evict refill round %0d: the load of %010h completed before line %09h was filled",
+                       round, reader, dirty));
+      end
+
+      evict_ready_percent = 100;
+      drain();
+      early_fill_offer = 1'b0;
+      if (expected_lines.exists(reader)) begin
+        fail($sformatf("evict refill round %0d: the load of %010h gave no replay request", round, reader));
+        expected_lines.delete(reader);
+      end
+      if (way_of(dirty) != (round + 1) % WAYS) begin
+        fail($sformatf("evict refill round %0d: line %09h was not filled again", round, dirty));
+      end
+    end
+    check_memory();
+  endtask
+
   task automatic test_clash();
     startup();
     latency_probes();
     window_probes();
+    replay_slot_probes();
     run_random(300, 50, 2, 1, 70);
     final_check();
   endtask
@@ -2011,6 +2266,101 @@ module hudson_lsu_tb;
         expected_lines.delete(base + 60);
       end
     end
+  endtask
+
+  // port 1 load misses, its fill is taken at a chosen edge, and a port 0 request is accepted at a chosen
+  // offset from that edge; the result edge of the replayed load is returned
+  task automatic slot_probe(input line_t line, input int offset, input int kind, input address_t hit,
+                            output int window);
+    address_t target;
+    logic [1:0] size;
+    logic store;
+    longint origin;
+    longint fills_before;
+    case (kind)
+      0: begin
+        target = hit;
+        size = 2'd3;
+        store = 1'b0;
+      end
+      1: begin
+        target = hit;
+        size = 2'd3;
+        store = 1'b1;
+      end
+      2: begin
+        target = {line, 6'h20};
+        size = 2'd3;
+        store = 1'b0;
+      end
+      default: begin
+        target = {line, 6'h28};
+        size = 2'd2;
+        store = 1'b1;
+      end
+    endcase
+
+    fills_allowed = 0;
+    miss_trace.delete();
+    issue(1, {line, 6'h24}, 2'd3, 1'b0);
+    wait_fills_queued(1);
+    fills_before = fills_accepted;
+    origin = cycle + 4;
+    before_edge(origin);
+    fills_allowed = 1;
+    if (kind >= 0) begin
+      issue_at(origin + offset, 0, target, size, store, random64());
+    end
+    drain();
+    fills_allowed = -1;
+    if (fills_accepted != fills_before + 1 || fill_accept_edge != origin) begin
+      fail($sformatf("slot probe line %09h: fill accepted at edge %0d, meant for %0d", line, fill_accept_edge, origin));
+    end
+    if (kind >= 0) begin
+      check_edge(0, origin + offset);
+      issue(2, target, size, 1'b0);
+      drain();
+    end
+    if (miss_trace.size() != 1) begin
+      fail($sformatf("slot probe line %09h: %0d replay requests, expected 1", line, miss_trace.size()));
+    end
+    window = int'(last_result_edge[1] - origin);
+  endtask
+
+  // requests that enter slot 0 in each cycle around a replay, to another line or to the replayed row
+  task automatic replay_slot_probes();
+    address_t hit;
+    line_t line;
+    int window;
+    int first_offset;
+    int shortest;
+    int longest;
+    int index;
+    hit = {27'h371_0000, 7'd20, 6'd0};
+    load_line(line_of(hit), 1);
+    drain();
+
+    slot_probe({27'h370_0000, 7'd121}, 0, -1, hit, window);
+    if (window < 8 || window > 60) begin
+      fail($sformatf("replayed load returned %0d cycles after its fill", window));
+    end
+    first_offset = (window > 15) ? window - 14 : 1;
+
+    shortest = window;
+    longest = window;
+    index = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = first_offset; offset < first_offset + 14; offset++) begin
+        line = {27'h370_0001 + 27'(index), 7'(index % 128)};
+        way_hint[line] = index % WAYS;
+        slot_probe(line, offset, kind, hit + 40'(8 * (index % 8)), window);
+        shortest = (window < shortest) ? window : shortest;
+        longest = (window > longest) ? window : longest;
+        index++;
+      end
+    end
+    $display("replay slot probes: offsets %0d to %0d, replayed load returned %0d to %0d cycles after its fill",
+             first_offset, first_offset + 13, shortest, longest);
   endtask
 
   initial begin
