@@ -762,6 +762,29 @@ The clock tree runs from ``clk`` on the far short edge as a balanced trunk to on
 and to the top's strips. Each partition's latency is taken from its timing view, and the trunk is balanced
 against it.
 
+Partition layout
+^^^^^^^^^^^^^^^^
+
+A partition is taken from its placement to GDS in three stages, each with its own database: the clock tree,
+routing, and the finish with fill and the merged layout (``make cts-LEVEL``, ``route-LEVEL``,
+``finish-LEVEL``). Every port that switches has a buffer from placement on.
+
+The clock tree is built from LVT buffers (x4 to x12) with a skew bound of 25 ps. The SRAMs' clock pins are
+left out of it and then driven by one BUFx12 for each SRAM from the net behind the root buffer, because the
+tree builder would otherwise put them on a separate macro tree that is clocked well before the registers.
+A fakeregfile's two clock pins take 50 fF, which on a leaf net would clock it about 100 ps late. Once the tree is built the constraints are read again, so
+that the port budgets count from the registers' mean arrival. Setup and hold are then repaired at SS and FF
+together, with 10 ps of hold in hand. The SRAMs' 50 ps hold time is covered by hold buffers in the rows below
+the macro row.
+
+Signals are routed on M2 to M6, and M1 carries cell pins only. Global routing must end without overflow.
+The rows are filled with the filler cells of all three flavours, without decap. Two details of the
+floorplan serve the router. Each SRAM's west edge lies 12 nm past an M5 track, because a track further
+inside its pins puts the access via's M4 enclosure against the SRAM's M4 supply bars, 48 nm from the edge.
+The M6 straps end at the core, because at the die's edge they shut in the M6 pins of the result edge.
+The M5 straps run at 2.7 µm, half the M6 pitch, which keeps the rails of the short rows beside the macros
+close enough to a strap for the partition's share of the drop.
+
 Sizes and margins
 -----------------
 

@@ -81,6 +81,49 @@ model-$(1): place-$(1)
 endef
 $(foreach level,lsu_bank lsu_req,$(eval $(call flow_model,$(level))))
 
+# the partitions from placement to GDS: clock tree, routing, fill and the merged layout
+PARTITIONS := lsu_bank lsu_req
+CORNER_SCRIPTS := $(addprefix flow/,read_corners.tcl top_outline.tcl)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: $(foreach level,$(PARTITIONS),cts-$(level) route-$(level) finish-$(level))
+
+define flow_partition
+cts-$(1): place-$(1)
+	@LSU_MODE=layout THREADS=$(THREADS) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  SDC="$$(SDC_$(1))" \
+	  $$(STAGE) $$(FLOW_OUT)/$(1)/cts.sha256 \
+	  "$$(FLOW_OUT)/$(1)/place.odb $$(SDC_$(1)) $(CORNER_SCRIPTS) flow/cts.tcl flow/$(1).tcl" \
+	  "$$(FLOW_OUT)/$(1)/cts.odb" \
+	  $$(PNR_RUN) flow/cts.tcl
+
+route-$(1): cts-$(1)
+	@LSU_MODE=layout THREADS=$(THREADS) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  SDC="$$(SDC_$(1))" \
+	  $$(STAGE) $$(FLOW_OUT)/$(1)/route.sha256 \
+	  "$$(FLOW_OUT)/$(1)/cts.odb $$(SDC_$(1)) $(CORNER_SCRIPTS) flow/route.tcl flow/$(1).tcl" \
+	  "$$(FLOW_OUT)/$(1)/route.odb" \
+	  $$(PNR_RUN) flow/route.tcl
+
+finish-$(1): route-$(1)
+	@LSU_MODE=layout THREADS=$(THREADS) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  SDC="$$(SDC_$(1))" \
+	  $$(STAGE) $$(FLOW_OUT)/$(1)/finish.sha256 \
+	  "$$(FLOW_OUT)/$(1)/route.odb $$(SDC_$(1)) $(CORNER_SCRIPTS) flow/finish.tcl flow/$(1).tcl" \
+	  "$$(FLOW_OUT)/$(1)/final.odb $$(FLOW_OUT)/$(1)/final.def $$(FLOW_OUT)/$(1)/final.v" \
+	  $$(PNR_RUN) flow/finish.tcl
+	@LEVEL=$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  $$(STAGE) $$(FLOW_OUT)/$(1)/gds.sha256 \
+	  "$$(FLOW_OUT)/$(1)/final.def flow/gds.py $$(GDS_LEFS) $$(GDS_CELLS)" \
+	  "$$(FLOW_OUT)/$(1)/$(1).gds" \
+	  $$(KLAYOUT_PYTHON) flow/gds.py --def $$(FLOW_OUT)/$(1)/final.def --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $$(GDS_LEFS) --gds $$(GDS_CELLS) --allow-empty 'fake*' --out $$(FLOW_OUT)/$(1)/$(1).gds
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call flow_partition,$(level))))
+
 floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
 place: $(foreach level,$(FLOW_LEVELS),place-$(level))
 images: $(foreach level,$(FLOW_LEVELS),image-$(level))

@@ -50,6 +50,9 @@ foreach inst [lreverse $row] {
   set height [expr {[$master getHeight] / double($dbu)}]
   set x [um [expr {$x - $width}]]
   set y [snap_down [expr {$core_top - $height}] 0.048]
+  # The west edge goes 12 nm past an M5 track (pitch 48 nm). A track further inside the pins
+  # puts the via's M4 enclosure against the SRAM's own M4 supply bars, 48 nm from the edge.
+  set x [snap_up [expr {$x - 0.047}] 0.048 0.012]
   place_macro -macro_name $inst -location [list $x $y] -orientation R0 -exact
   [$block findInst $inst] setPlacementStatus FIRM
   set x [um [expr {$x - $macro_channel}]]

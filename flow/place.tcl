@@ -16,6 +16,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*}
 global_placement -timing_driven -density $place_density -random_seed 1
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# a buffer at every port that switches, as the partition's electrical rules ask
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

@@ -3,7 +3,7 @@ design = "designs/lsu_bank.json"
 
 [files]
 synth = "build/synth/lsu_bank/lsu_bank.v"
-def = "build/flow/lsu_bank/place.def"
+def = "build/flow/lsu_bank/final.def"
 gds = "build/flow/lsu_bank/lsu_bank.gds"
 
 [[mode]]

@@ -1,0 +1,32 @@
+set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/read_corners.tcl
+source $::env(FLOW_DIR)/top_outline.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL).tcl
+
+read_db $::env(OUT)/cts.odb
+set ::clock_tree_built 1
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*}
+
+# M1 carries cell pins only
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set reports $::env(OUT)/reports
+file mkdir $reports
+
+# global route; any overflow stops the stage here
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/groute_summary.rpt
+report_worst_slack -min -digits 1 >> $reports/groute_summary.rpt
+
+# The kit has no antenna rules, so this only confirms that nothing is flagged.
+check_antennas -report_file $reports/antenna.rpt
+
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+
+write_db $::env(OUT)/route.odb
