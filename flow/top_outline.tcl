@@ -32,10 +32,10 @@ set bank_width 134.784
 set bank_height 60.48
 
 # lsu_req
-# First synthesis: 35,089 cells and 5,100 um2. Scan flops, taps and placement bring that to
-# 6,178 um2, which at 52% needs 11,880 um2. The strip spans both upper banks (279.5 um), so
-# its core is 42.7 um high.
-set req_height 44.82
+# Synthesis: 34,659 cells. Scan flops, taps, port buffers and placement bring that to
+# 6,527 um2, which at 52% needs 12,550 um2. The strip spans both upper banks (280.4 um), so
+# its core is 45.4 um high.
+set req_height 47.52
 
 # channels and margins of the top
 set top_edge_margin 3.456
