@@ -838,9 +838,9 @@ core needs 2,145 / 0.46 + 2,969 = 7,632 µm². Its width stays near the 135 µm 
 needs, at 134.784 µm, so its outline is 134.784 × 60.48 µm (a core of 132.624 × 58.32 µm), which leaves a
 pair of rows for the hold buffers at the SRAM pins. The first placement fills 45.2% of it.
 
-``u_req`` spans the top arm under both upper banks, 280.368 µm. Its standard cells take 6,178 µm², which at
-52% needs 11,880 µm², so its core is 278.208 × 42.66 µm and its outline 280.368 × 44.82 µm. The first
-placement fills 52.0% of it.
+``u_req`` spans the top arm under both upper banks, 280.368 µm. Its standard cells take 6,527 µm² with the
+port buffers of placement, which at 52% needs 12,550 µm², so its core is 278.208 × 45.36 µm and its outline
+280.368 × 47.52 µm. The placement fills 51.7% of it.
 
 Outline
 ^^^^^^^
@@ -862,11 +862,11 @@ Outline
      - 1.752 + 60.48 + 7.008 + 60.48 + 7.176 − 1.728
      - 135.168 µm
    * - height ``H``
-     - 135.168 + 1.728 + 44.82 + 7.02 + 60.48 + 1.728
-     - 250.944 µm
+     - 135.168 + 1.728 + 47.52 + 7.008 + 60.48 + 1.728
+     - 253.632 µm
    * - notch share
-     - 126.864 × 135.168 / (287.568 × 250.944)
-     - 23.8% of the bounding box
+     - 126.864 × 135.168 / (287.568 × 253.632)
+     - 23.5% of the bounding box
 
 The width is the two upper banks, the 11 µm channel between them and the side margins. The notch ends at the
 ``res`` strip, 1.728 µm clear of it and of ``u_bank2``, and its top lies 1.728 µm below ``u_req``, a row in
@@ -961,24 +961,25 @@ The first synthesis fixed ``SLOTS`` and replaced the estimates above with these 
    * - ``SLOTS``
      - 8
    * - ``lsu_bank`` cells and flops
-     - 11,492 cells and 3,164 flops synthesized, 13,116 placed, and 10 SRAMs
+     - 11,492 cells and 3,164 flops synthesized, 15,276 placed, and 10 SRAMs
    * - ``lsu_req`` cells and flops
-     - 34,659 cells and 8,413 flops synthesized, 42,237 placed
+     - 34,659 cells and 8,413 flops synthesized, 44,004 placed
    * - ``hudson_lsu`` own cells and flops
-     - 6,205 cells and 2,174 flops synthesized, 22,569 placed
+     - 6,205 cells and 2,174 flops synthesized, 24,064 placed
    * - total cells (banks counted four times)
-     - 86,832 synthesized, 117,270 placed, and 40 SRAMs
+     - 86,832 synthesized, 129,172 placed, and 40 SRAMs
    * - SLVT share at each level
      - 0.7% (bank), 3.4% (request), 0.2% (top), at synthesis
    * - ``lsu_bank`` size
      - 134.784 by 60.48 um
    * - ``lsu_req`` size
-     - 280.368 by 44.82 um
+     - 280.368 by 47.52 um
    * - outline (``W``, ``H``, ``Xn``, ``Hn``)
-     - 287.568 by 250.944 um, notch 126.864 by 135.168 um
+     - 287.568 by 253.632 um, notch 126.864 by 135.168 um
 
 ``SLOTS`` stays at 8. The synthesized total is 17% under the 104,000 cells of the requirements and the placed
-total 13% over it, because the top's long wires take about 13,700 repair buffers. At 6 slots the request
+total 24% over it, because placement buffers every partition port and the top's long wires take
+about 15,000 buffers. At 6 slots the request
 partition loses about 3,300 cells and each bank about 500. At 12 slots the request partition alone reaches
 47,700 cells, over its ceiling of 44,000, and the slot bus of 2,148 bits no longer fits the M7 tracks over a
 bank. The request partition is 57% over its planned 22,000 cells because its 32 lane entries and 38 compare

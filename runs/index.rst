@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something; its record is the file named in the first column. Slack is the
 worst setup slack at SS, TNS the total negative slack, both in ps after global placement with ideal clocks.
-No run has reached clock tree synthesis or routing yet, so hold, overflow and DRC have no figures.
+Hold, overflow and DRC have figures only where a run reached the clock tree and routing.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +128,43 @@ No run has reached clock tree synthesis or routing yet, so hold, overflow and DR
      - -
      - -
      - 22,569 placed cells
+   * - 08-bank-first-signoff
+     - 40aa18b
+     - GDS, full sign-off
+     - ``lsu_bank``
+     - +1.3
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 17,214 placed cells, IR drop 0.29%
+   * - 09-placement-with-port-buffers
+     - c8bc937
+     - placement
+     - ``lsu_bank``
+     - +60.8
+     - 0
+     - -
+     - -
+     - -
+     - 15,276 placed cells, 47.9%
+   * - 09-placement-with-port-buffers
+     - c8bc937
+     - placement
+     - ``lsu_req``
+     - +47.4
+     - 0
+     - -
+     - -
+     - -
+     - 44,004 placed cells, 51.7%
+   * - 09-placement-with-port-buffers
+     - c8bc937
+     - placement
+     - ``hudson_lsu``
+     - +100.1
+     - 0
+     - -
+     - -
+     - -
+     - 24,064 placed cells

@@ -9,25 +9,27 @@ and the bank partition `lsu_bank`, placed four times with 10 SRAMs each.
 
 ![Placement of the top level: the L outline with the four banks, the request strip and the top's channels](doc/images/hudson_lsu_place.png)
 
-**State: trial netlist, placed at every level. Not signed off.** The figures below come from commit b9b2063
-(RTL) with the flow of commit 396a886, recorded in `runs/07-trial-netlist-placement.rst`, unless a row names
-another run. No level has a clock tree, routing or GDS yet, so the full `signoff run` has not been made.
+**State: trial netlist, placed at every level; the bank partition also routed to GDS. Not signed off.** The
+figures below come from commit c8bc937, recorded in `runs/09-placement-with-port-buffers.rst`, unless a row
+names another run. The bank's routed figures come from its first full `signoff run` (run 08, commit
+40aa18b), which passed 26 checks and failed `coverage` and `record`. The request partition and the top have
+no clock tree, routing or GDS yet.
 
 | target (specification) | measured | source |
 | --- | --- | --- |
-| `clk` 900 MHz at SS with OCV, uncertainty 30 ps | placed worst slack +67.2 ps (bank), +46.6 ps (request), -13.8 ps (top), ideal clocks | runs 07 |
-| hold at FF, 8 ps | not measured (no clock tree yet) | - |
+| `clk` 900 MHz at SS with OCV, uncertainty 30 ps | placed worst slack +60.8 ps (bank), +47.4 ps (request), +100.1 ps (top), ideal clocks; routed bank +1.3 ps | runs 09 and 08 |
+| hold at FF, 8 ps uncertainty | routed bank +7.7 ps; not measured at the other levels | run 08 |
 | four accesses per cycle on unit-stride 8-byte streams | 4.000 (aligned and unaligned loads and stores, 16-byte-stride stores), also at 6 and 12 slots | testbench `+test=workload`, `make bench-slots` |
 | load latency at most 11 cycles | 10 (8 for an isolated hit) | testbench, every run |
 | port budgets 390 / 445 / 610 ps and 4 ns | constrained with `at_mean_arrival`; `signoff --early` passes the sdc, constrained and exceptions checks at every level | CI |
-| utilization 46% bank, 52% request | 45.2%, 53.9% | `scripts/check_floorplan.tcl`, run 07 |
-| plain channels at most 12 um | 7 to 11 um, checked | `scripts/check_floorplan.tcl` |
+| utilization 46% bank, 52% request | 47.9%, 51.7% | `scripts/check_floorplan.tcl`, run 09 |
+| plain channels at most 12 um | checked, at most 12 um | `scripts/check_floorplan.tcl`, run 09 |
 | routing layers M1 to M6 (partitions), M1 to M7 (top) | set in the flow, checked | `scripts/check_floorplan.tcl` |
 | SLVT at most 25% of cells | 0.7% bank, 3.4% request, 0.2% top (synthesis) | `scripts/count_cells.py` |
-| about 104,000 placed cells, 40 SRAMs | 117,270 placed cells (86,832 synthesized) and 40 SRAMs, `SLOTS` = 8 | run 07, `doc/specification.rst` |
+| about 104,000 placed cells, 40 SRAMs | 129,172 placed cells (86,832 synthesized) and 40 SRAMs, `SLOTS` = 8 | run 09, `doc/specification.rst` |
 | scan chains of at most 300 flops, one clock domain each | 16 x 198 (bank), 31 x 268 and 1 x 45 (request), 8 x 272 (top); shift test passes | run 05 |
-| static IR drop at most 3% (2.5% top, 0.5% each partition) | not measured | - |
-| mutants (26 of 30, 14 of 20 control) | bank 27 and 19, request 28 and 20, top passed | run 06 |
+| static IR drop at most 3% (2.5% top, 0.5% each partition) | bank 0.29%; request and top not measured | run 08 |
+| mutants (26 of 30, 14 of 20 control) | bank 27 and 19, request 28 and 20, top passed | run 06, CI |
 | equivalence of the placed bank netlist with its RTL | equivalent | CI |
 
 ## Closed
@@ -38,17 +40,25 @@ another run. No level has a clock tree, routing or GDS yet, so the full `signoff
 - Full RTL at all three levels, and a self-checking testbench written from the interface document, with a
   reference model. All twelve runs pass in Verilator.
 - Constraints for `func` and `shift` at each level, synthesis at each level, the designed floorplan, power
-  grids, scan swap and stitching, and global placement with timing at SS.
+  grids, scan swap and stitching, and global placement meeting 1.111 ns at SS at every level.
+- The bank partition's clock tree, routing and GDS, with no router or DRC violations.
 
 ## Open
 
-- The top misses by 13.8 ps at placement on the slot bus copy to `u_bank3`, and the request partition's timing
-  view gives that bus a second arc of 780 to 1,200 ps that is not yet explained (run 07).
-- The request partition's placed slack depends on the placement seed (+10.8 and -21.5 ps at seeds 2 and 3).
-- Clock trees, routing, GDS, IR drop, hold, the partitions' final views and the full `signoff run` at each level.
+- The bank's `coverage` check fails: built with random initial values, the `+test=clash` run sees one load
+  return a cycle earlier than the testbench expects, right after the slot 0 probes (run 08). Not yet
+  explained. The same run passes in the plain build and in the gate-level runs from random starts.
+- The bank's `record` check: `runs/signoff.csv` has no row yet.
+- The bank's setup slack at SS after routing is only +1.3 ps, because the mirror's gated clock branches arrive
+  26 ps early (run 08).
+- The SRAM views used for power still carry the kit's placeholder energies (6 mW each against the 1.5 mW that
+  the specification takes).
+- The request partition's timing view gives each slot bus pin a second arc of 780 to 1,200 ps that its own
+  timing does not show (runs 07 and 09), and its placed slack depends on the placement seed (run 04).
+- Clock trees, routing, GDS, IR drop and the full `signoff run` of the request partition and the top; flat
+  timing across the hierarchy.
 - Four mutant survivors at the top and six at the partitions have no test that reaches them (run 06).
-- The top's 20,000-cell ceiling counts the synthesized netlist (6,205 cells); the placed top holds 22,569,
-  most of them repair buffers on long wires.
+- The placed total is 24% over the requirements' 104,000 cells, since every partition port has a buffer.
 
 ## Using the repository
 
