@@ -1,25 +1,28 @@
--- both lines map to the one modelled set, so the way that the handler picks decides
--- whether a fill evicts the other line
+-- every line maps to the one modelled set, so the way that the handler picks decides which
+-- line a fill evicts
 const
   ENTRIES: 2;
-  LINES: 2;
+  LINES: 4;
   WAYS: 2;
   -- one queued replay request per lane entry
   MISS_DEPTH: 2;
   OWED_DEPTH: 2;
-  DESCRIPTORS: 6;
+  SHAPES: 2 * LINES - 1;
+  DESCRIPTORS: 2 * SHAPES;
 
   -- fault cases, all false in the model that make model runs
   FAULT_ANY_ELIGIBLE_BLOCKS_FILL: false;
   FAULT_REPLAY_BEFORE_REQUEST_SENT: false;
-  FAULT_FILL_DATA_AT_OFFER: false;
   FAULT_FILL_IGNORES_EVICT_BUFFER: false;
   FAULT_FILL_WRITES_PRESENT_LINE: false;
+  FAULT_REQUEST_BEFORE_FILLS_DONE: false;
+  FAULT_REQUEST_BEFORE_EVICTION: false;
+  FAULT_REQUEST_NAMES_TWO_LINES: false;
 
 type
   entry_t: 0..ENTRIES-1;
   line_t: 0..LINES-1;
-  way_t: 0..WAYS-1;
+  way_t: scalarset(WAYS);
   part_t: 0..1;
   descriptor_t: 0..DESCRIPTORS;
   count_t: 0..OWED_DEPTH;
@@ -45,24 +48,25 @@ type
     missing: array [part_t] of boolean;
   end;
 
+  -- a copy of a line is fresh when it holds the data of the last store to that line
   way_rec_t: record
     valid: boolean;
     line: line_t;
     dirty: boolean;
-    data: boolean;
+    fresh: boolean;
   end;
 
   fill_t: record
     valid: boolean;
     line: line_t;
     way: way_t;
-    data: boolean;
+    fresh: boolean;
   end;
 
   evict_t: record
     valid: boolean;
     line: line_t;
-    data: boolean;
+    fresh: boolean;
   end;
 
 var
@@ -77,20 +81,22 @@ var
   fill_register: fill_t;
   evict_buffer: evict_t;
 
-  owed: array [line_t] of count_t;
-  fill_offer: fill_t;
+  -- fills the handler owes, by line and by whether memory was fresh when it took the request
+  owed: array [line_t] of array [boolean] of count_t;
+  fills_pending: count_t;
 
-  memory: array [line_t] of boolean;
-  latest: array [line_t] of boolean;
+  memory_fresh: array [line_t] of boolean;
 
--- loads 1..3, stores 4..6: line 0, line 1, or both lines
+-- loads first, then stores, each to one line or to two neighbouring lines
 function decode(d: descriptor_t): access_t;
 var
   a: access_t;
+  shape: 0..SHAPES-1;
 begin
-  a.store := d > 3;
-  a.line0 := ((d - 1) % 3 = 1) ? 1 : 0;
-  a.two := (d - 1) % 3 = 2;
+  shape := (d - 1) % SHAPES;
+  a.store := d > SHAPES;
+  a.two := shape >= LINES;
+  a.line0 := a.two ? shape - LINES : shape;
   return a;
 end;
 
@@ -109,16 +115,9 @@ begin
   return exists w: way_t do cache[w].valid & cache[w].line = l end;
 end;
 
-function cached_data(l: line_t): boolean;
-var
-  d: boolean;
+function cached_fresh(l: line_t): boolean;
 begin
-  for w: way_t do
-    if cache[w].valid & cache[w].line = l then
-      d := cache[w].data;
-    end;
-  end;
-  return d;
+  return exists w: way_t do cache[w].valid & cache[w].line = l & cache[w].fresh end;
 end;
 
 -- an entry replays only after its replay request has left the queue, so it never has two queued
@@ -133,13 +132,32 @@ var
   n: 0..LINES*OWED_DEPTH;
 begin
   n := 0;
-  for l: line_t do n := n + owed[l]; end;
+  for l: line_t do
+    for f: boolean do n := n + owed[l][f]; end;
+  end;
   return n;
 end;
 
 function request_size(r: request_t): 0..2;
 begin
   return (r.missing[0] ? 1 : 0) + (r.missing[1] ? 1 : 0);
+end;
+
+-- a request that misses both lines goes out as two, the first line first
+function offers(r: request_t; k: part_t): boolean;
+begin
+  return r.missing[k] & (FAULT_REQUEST_NAMES_TWO_LINES | k = 0 | !r.missing[0]);
+end;
+
+function offer_size(r: request_t): 0..2;
+begin
+  return (offers(r, 0) ? 1 : 0) + (offers(r, 1) ? 1 : 0);
+end;
+
+function evict_holds_offered_line(r: request_t): boolean;
+begin
+  return evict_buffer.valid
+         & exists k: part_t do offers(r, k) & r.line0 + k = evict_buffer.line end;
 end;
 
 -- a younger access that reaches a line the older one misses
@@ -156,6 +174,26 @@ begin
   end end;
 end;
 
+-- every other copy of the line is stale after a store
+procedure store_to(l: line_t);
+begin
+  for w: way_t do
+    if cache[w].valid & cache[w].line = l then
+      cache[w].fresh := true;
+      cache[w].dirty := true;
+    end;
+  end;
+  memory_fresh[l] := false;
+  if evict_buffer.valid & evict_buffer.line = l then
+    evict_buffer.fresh := false;
+  end;
+  if fill_register.valid & fill_register.line = l then
+    fill_register.fresh := false;
+  end;
+  owed[l][false] := owed[l][false] + owed[l][true];
+  owed[l][true] := 0;
+end;
+
 -- lookup of one access; a store changes every line it reaches, or none
 procedure lookup(e: entry_t; cancel: boolean);
 var
@@ -170,19 +208,10 @@ begin
   if !any_missing then
     for k: part_t do
       if uses(entry[e].access, k) then
-        alias l: line_of(entry[e].access, k) do
-          -- a store inverts the line, so a stale copy always differs from the latest one
-          if entry[e].access.store then
-            latest[l] := !latest[l];
-            for w: way_t do
-              if cache[w].valid & cache[w].line = l then
-                cache[w].data := latest[l];
-                cache[w].dirty := true;
-              end;
-            end;
-          else
-            assert cached_data(l) = latest[l] "load returns stale data";
-          end;
+        if entry[e].access.store then
+          store_to(line_of(entry[e].access, k));
+        else
+          assert cached_fresh(line_of(entry[e].access, k)) "load returns stale data";
         end;
       end;
     end;
@@ -238,12 +267,10 @@ begin
   fill_register.valid := false;
   undefine evict_buffer;
   evict_buffer.valid := false;
-  undefine fill_offer;
-  fill_offer.valid := false;
+  fills_pending := 0;
   for l: line_t do
-    owed[l] := 0;
-    memory[l] := false;
-    latest[l] := false;
+    for f: boolean do owed[l][f] := 0; end;
+    memory_fresh[l] := true;
   end;
 end;
 
@@ -290,65 +317,60 @@ begin
   end;
 end;
 
+-- a request is offered only when every fill of the last one is done and the evict buffer
+-- holds none of its lines, and the handler reads memory as soon as it takes the request
 rule "handler takes a replay request"
-  miss_count > 0 & owed_total() + request_size(miss_queue[0]) <= OWED_DEPTH
+  miss_count > 0 & owed_total() + offer_size(miss_queue[0]) <= OWED_DEPTH
+  & (FAULT_REQUEST_BEFORE_FILLS_DONE | fills_pending = 0)
+  & (FAULT_REQUEST_BEFORE_EVICTION | !evict_holds_offered_line(miss_queue[0]))
 ==>
+var
+  taken: array [part_t] of boolean;
 begin
   alias r: miss_queue[0] do
     if request_size(r) = 0 then
       error "replay request names no line";
     end;
     for k: part_t do
-      if r.missing[k] then
-        owed[r.line0 + k] := owed[r.line0 + k] + 1;
+      taken[k] := offers(r, k);
+    end;
+    for k: part_t do
+      if taken[k] then
+        alias o: owed[r.line0 + k][memory_fresh[r.line0 + k]] do
+          o := o + 1;
+        end;
+        r.missing[k] := false;
       end;
     end;
-    if entry[r.entry].state = HELD then
-      entry[r.entry].requested := false;
+    if !FAULT_REQUEST_BEFORE_FILLS_DONE then
+      fills_pending := (taken[0] ? 1 : 0) + (taken[1] ? 1 : 0);
     end;
   end;
-  for i: 0..MISS_DEPTH-2 do
-    miss_queue[i] := miss_queue[i + 1];
+
+  if request_size(miss_queue[0]) = 0 then
+    if entry[miss_queue[0].entry].state = HELD then
+      entry[miss_queue[0].entry].requested := false;
+    end;
+    for i: 0..MISS_DEPTH-2 do
+      miss_queue[i] := miss_queue[i + 1];
+    end;
+    undefine miss_queue[MISS_DEPTH-1];
+    miss_count := miss_count - 1;
   end;
-  undefine miss_queue[MISS_DEPTH-1];
-  miss_count := miss_count - 1;
 end;
 
--- the handler reads memory at the handshake, after every eviction it has taken
-ruleset l: line_t; w: way_t do
+ruleset l: line_t; f: boolean; w: way_t do
 rule "fill handshake"
-  !FAULT_FILL_DATA_AT_OFFER & owed[l] > 0 & !fill_register.valid
+  owed[l][f] > 0 & !fill_register.valid
   & (!evict_buffer.valid | FAULT_FILL_IGNORES_EVICT_BUFFER)
 ==>
 begin
-  owed[l] := owed[l] - 1;
+  owed[l][f] := owed[l][f] - 1;
   fill_register.valid := true;
   fill_register.line := l;
   fill_register.way := w;
-  fill_register.data := memory[l];
+  fill_register.fresh := f;
 end;
-end;
-
-ruleset l: line_t; w: way_t do
-rule "handler offers a fill"
-  FAULT_FILL_DATA_AT_OFFER & owed[l] > 0 & !fill_offer.valid
-==>
-begin
-  owed[l] := owed[l] - 1;
-  fill_offer.valid := true;
-  fill_offer.line := l;
-  fill_offer.way := w;
-  fill_offer.data := memory[l];
-end;
-end;
-
-rule "offered fill handshake"
-  fill_offer.valid & !fill_register.valid & !evict_buffer.valid
-==>
-begin
-  fill_register := fill_offer;
-  undefine fill_offer;
-  fill_offer.valid := false;
 end;
 
 rule "fill"
@@ -370,13 +392,13 @@ begin
         end;
         evict_buffer.valid := true;
         evict_buffer.line := victim.line;
-        evict_buffer.data := victim.data;
+        evict_buffer.fresh := victim.fresh;
       end;
-      assert f.data = latest[f.line] "fill brings back stale data";
+      assert f.fresh "fill brings back stale data";
       victim.valid := true;
       victim.line := f.line;
       victim.dirty := false;
-      victim.data := f.data;
+      victim.fresh := f.fresh;
     end;
 
     for e: entry_t do
@@ -389,6 +411,9 @@ begin
       end;
     end;
 
+    if fills_pending > 0 then
+      fills_pending := fills_pending - 1;
+    end;
     undefine fill_register;
     fill_register.valid := false;
   end;
@@ -399,7 +424,7 @@ rule "handler takes the eviction"
   evict_buffer.valid
 ==>
 begin
-  memory[evict_buffer.line] := evict_buffer.data;
+  memory_fresh[evict_buffer.line] := evict_buffer.fresh;
   undefine evict_buffer;
   evict_buffer.valid := false;
 end;
@@ -411,27 +436,43 @@ invariant "one way per line"
 
 invariant "cached lines hold the latest data"
   forall w: way_t do
-    cache[w].valid -> cache[w].data = latest[cache[w].line]
+    cache[w].valid -> cache[w].fresh
   end;
 
 invariant "clean lines match memory"
   forall w: way_t do
-    (cache[w].valid & !cache[w].dirty) -> cache[w].data = memory[cache[w].line]
+    (cache[w].valid & !cache[w].dirty) -> memory_fresh[cache[w].line]
   end;
 
 invariant "dirty data reaches memory"
   forall l: line_t do
     !present(l) ->
-      ((evict_buffer.valid & evict_buffer.line = l) ? evict_buffer.data : memory[l]) = latest[l]
+      ((evict_buffer.valid & evict_buffer.line = l) ? evict_buffer.fresh : memory_fresh[l])
   end;
 
-cover "two fills of one line are owed" exists l: line_t do owed[l] = 2 end;
+-- with the port rules a line named by the request in flight keeps its state until its fill,
+-- so reading memory at the request or at the fill handshake gives the same data
+invariant "fills of absent lines are fresh"
+  (!FAULT_REQUEST_BEFORE_FILLS_DONE & !FAULT_REQUEST_BEFORE_EVICTION
+   & !FAULT_REQUEST_NAMES_TWO_LINES)
+  -> ((forall l: line_t do !present(l) -> owed[l][false] = 0 end)
+      & ((fill_register.valid & !present(fill_register.line)) -> fill_register.fresh));
 
 cover "a cancelled entry waits behind a missing held head"
   held_count = 2 & !eligible(held[0]) & eligible(held[1]);
 
 cover "a fill waits for the evict buffer"
-  evict_buffer.valid & !fill_register.valid & exists l: line_t do owed[l] > 0 end;
+  evict_buffer.valid & !fill_register.valid & owed_total() > 0;
+
+cover "a request waits for the fills of the one before"
+  miss_count > 0 & fills_pending > 0
+  & owed_total() + offer_size(miss_queue[0]) <= OWED_DEPTH;
+
+cover "a request waits for the eviction of its line"
+  miss_count > 0 & fills_pending = 0 & evict_holds_offered_line(miss_queue[0]);
+
+cover "the second line of a request waits for the first line's fill"
+  miss_count > 0 & fills_pending > 0 & !miss_queue[0].missing[0] & miss_queue[0].missing[1];
 
 cover "a filled entry waits for its request to leave"
   exists e: entry_t do
@@ -439,5 +480,4 @@ cover "a filled entry waits for its request to leave"
   end;
 
 liveness "every replay request is answered"
-  held_count = 0 & miss_count = 0 & owed_total() = 0
-  & !fill_offer.valid & !fill_register.valid;
+  held_count = 0 & miss_count = 0 & owed_total() = 0 & !fill_register.valid;

@@ -994,7 +994,8 @@ end;
 
 -- the miss handler acts between two edges, and the block sees the result at the next edge;
 -- fill_ready is the fill register and the evict buffer both empty, and the fill carries
--- memory as it stands at the handshake
+-- memory as it stands at the handshake, which the miss port rules make equal to what the
+-- handler read when it took the request
 ruleset l: line_t; w: way_t do
 rule "fill handshake"
   !fill_register.valid & !evict_buffer.valid & owed[l] > 0
