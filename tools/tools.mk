@@ -65,3 +65,4 @@ scan-shift-$(1): place-$(1)
 	grep "^SCAN SHIFT PASS" $(SHIFT_OUT)/$(1)/sim.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_level,$(level))))
+include tools/poppy.mk
