@@ -4,6 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 source $flow_dir/read_lef.tcl
 read_def $::env(DEF)
 source $flow_dir/top_outline.tcl
+source [file join [file dirname [info script]] layout_rules.tcl]
 set settings_dir $flow_dir
 if {[info exists ::env(SETTINGS_DIR)]} {
   set settings_dir $::env(SETTINGS_DIR)
@@ -25,10 +26,8 @@ proc pass {message} {
 }
 
 # targets of the specification
-set utilization_targets [dict create lsu_bank 46 lsu_req 52]
 set top_layers [dict create lsu_bank M6 lsu_req M6 hudson_lsu M7]
 set chain_limit 300
-set channel_limit 12.0
 set halo_least 1.0
 set macro_orients [dict create \
   lsu_bank {fakeregfile_128x64 R0 fakeram7_128x64 R0} \
@@ -70,40 +69,12 @@ if {$max_routing_layer ne $top_layer} {
 }
 
 # utilization: cells and taps over the core less the macros
-set core_points {}
-foreach {x y} $core_area {
-  lappend core_points [list $x $y]
-}
-if {[llength $core_points] == 2} {
-  lassign $core_area x1 y1 x2 y2
-  set core_points [list [list $x1 $y1] [list $x2 $y1] [list $x2 $y2] [list $x1 $y2]]
-}
-set core_um2 0.0
-for {set i 0} {$i < [llength $core_points]} {incr i} {
-  lassign [lindex $core_points $i] xa ya
-  lassign [lindex $core_points [expr {($i + 1) % [llength $core_points]}]] xb yb
-  set core_um2 [expr {$core_um2 + $xa * $yb - $xb * $ya}]
-}
-set core_um2 [expr {abs($core_um2) / 2.0}]
-
-set cell_um2 0.0
-set macro_um2 0.0
-set macros {}
+set core_um2 [core_area_um2 $core_area]
+lassign [cell_areas $block] cell_um2 macro_um2 macros
 set flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_um2 [expr {$macro_um2 + $area}]
-    lappend macros $inst
-    continue
-  }
-  set name [$master getName]
-  if {[string match FILLER* $name] || [string match DECAP* $name]} {
-    continue
-  }
-  set cell_um2 [expr {$cell_um2 + $area}]
+  set name [[$inst getMaster] getName]
   if {[string match SDFH* $name]} {
     incr flops
   } elseif {[regexp {^(DFF|SDFL)} $name]} {
@@ -115,8 +86,8 @@ puts [format "     utilization %.1f%% (%.0f um2 of cells, %.0f um2 of core less 
   $utilization $cell_um2 $core_um2 $macro_um2]
 if {[dict exists $utilization_targets $level]} {
   set target [dict get $utilization_targets $level]
-  if {abs($utilization - $target) > 2.0} {
-    fail [format "utilization %.1f%% is more than 2 points from %d%%" $utilization $target]
+  if {abs($utilization - $target) > $utilization_tolerance} {
+    fail [format "utilization %.1f%% is more than %g points from %d%%" $utilization $utilization_tolerance $target]
   } else {
     pass [format "utilization %.1f%% against %d%%" $utilization $target]
   }
@@ -237,24 +208,14 @@ if {$misplaced == 0} {
 # channels between partitions
 if {$level eq "hudson_lsu"} {
   set wide 0
-  for {set i 0} {$i < [llength $macros]} {incr i} {
-    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
-      set a [[lindex $macros $i] getBBox]
-      set b [[lindex $macros $j] getBBox]
-      set gap_x [expr {max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]) / double($dbu)}]
-      set gap_y [expr {max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]) / double($dbu)}]
-      if {$gap_x < 0 && $gap_y > $channel_limit && $gap_y < 2 * $channel_limit} {
-        fail "channel of $gap_y um between [[lindex $macros $i] getName] and [[lindex $macros $j] getName]"
-        incr wide
-      }
-      if {$gap_y < 0 && $gap_x > $channel_limit && $gap_x < 2 * $channel_limit} {
-        fail "channel of $gap_x um between [[lindex $macros $i] getName] and [[lindex $macros $j] getName]"
-        incr wide
-      }
-      if {$gap_x < 0 && $gap_y < 0} {
-        fail "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
-        incr wide
-      }
+  foreach channel [block_channels $macros $channel_limit] {
+    lassign $channel first second gap
+    if {$gap < 0} {
+      fail "$first overlaps $second"
+      incr wide
+    } elseif {$gap > $channel_limit} {
+      fail "channel of $gap um between $first and $second"
+      incr wide
     }
   }
   if {$wide == 0} {

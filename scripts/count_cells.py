@@ -9,6 +9,7 @@ KEYWORDS = {
     "tri", "wand", "wor", "parameter", "localparam", "defparam", "genvar", "specify",
 }
 MACROS = ("fakeram", "fakeregfile")
+FILL = ("FILLER", "DECAP")
 CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 INSTANCE = re.compile(r"^([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\S+)\s*\(", re.S)
 
@@ -35,6 +36,20 @@ def read_modules(path):
     return modules
 
 
+def read_def(path):
+    """A placed or routed layout as one module of its components."""
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        text = handle.read()
+    design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
+    section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END COMPONENTS", text, re.M | re.S)
+    if not design or not section:
+        raise ValueError("no DESIGN or COMPONENTS section")
+    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(2), re.M)
+    if len(masters) != int(section.group(1)):
+        raise ValueError(f"COMPONENTS declares {section.group(1)} and lists {len(masters)}")
+    return {design.group(1): Counter(masters)}
+
+
 def find_top(modules):
     used = {child for instances in modules.values() for child in instances}
     tops = [name for name in modules if name not in used]
@@ -52,7 +67,7 @@ def flatten(modules, name, scale, leaves):
 
 
 def count(path):
-    modules = read_modules(path)
+    modules = read_def(path) if path.endswith(".def") else read_modules(path)
     if not modules:
         raise ValueError("no module in the file")
     top = find_top(modules)
@@ -63,7 +78,9 @@ def count(path):
     blocks = Counter()
     for cell, number in leaves.items():
         flavour = CELL.search(cell)
-        if cell.startswith(MACROS):
+        if cell.startswith(FILL):
+            figures["fill"] += number
+        elif cell.startswith(MACROS):
             figures["macros"] += number
         elif flavour:
             figures["cells"] += number
@@ -82,8 +99,9 @@ def count(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Cell count, SLVT share, flops and buffers of gate netlists.")
-    parser.add_argument("netlists", nargs="+")
+    parser = argparse.ArgumentParser(
+        description="Cell count, SLVT share, flops and buffers of gate netlists or layouts (DEF), without fill.")
+    parser.add_argument("netlists", nargs="+", metavar="netlist.v|layout.def")
     parser.add_argument("--slvt-max", type=float, metavar="PERCENT",
                         help="exit 1 if any netlist has a larger SLVT share of its cells")
     args = parser.parse_args()
