@@ -10,18 +10,34 @@ include tools/tools.mk
 include tb/tb.mk
 include protocol/protocol.mk
 include flow/flow.mk
+include scripts/figures.mk
+
+# the SRAMs' Liberty with the kit's placeholder energies removed, so that each SRAM's power is the
+# specification's 1.5 mW alone; sign-off reads these
+POWER_VIEWS := $(foreach macro,fakeregfile_128x64 fakeram7_128x64,$(BUILD)/powerviews/$(macro).lib)
+
+.PHONY: power-views check-power-sources
+
+power-views: $(POWER_VIEWS)
+
+$(BUILD)/powerviews/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/sram_power_views.py
+	python3 scripts/sram_power_views.py --out $(@D) $<
+
+# the top's supply sources in its sign-off configuration against the outline and grid
+check-power-sources:
+	python3 scripts/top_power_sources.py --check signoff/hudson_lsu.toml
 
 SIGNOFF ?= signoff
 SIGNOFF_LEVELS := lsu_bank lsu_req hudson_lsu
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # the checks that every landing runs
-ci: ci-lock ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan
+ci: ci-lock ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan check-power-sources
 
 ci-lock:
 	$(SIGNOFF) lock
 
-ci-function:
+ci-function: power-views
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) \
@@ -37,14 +53,14 @@ ci-flow:
 ci-equiv: ci-flow
 	$(MAKE) equiv-lsu_bank EQUIV_NETLIST=$(BUILD)/flow/lsu_bank/place.v
 
-ci-early: ci-flow
+ci-early: ci-flow power-views
 	$(MAKE) synth-lsu_req synth-hudson_lsu
 	$(SIGNOFF) run signoff/lsu_bank.toml --early $(BUILD)/flow/lsu_bank/place.def --out $(BUILD)/signoff/ci-early-lsu_bank
 	$(SIGNOFF) run signoff/lsu_req.toml --early $(BUILD)/synth/lsu_req/lsu_req.v --out $(BUILD)/signoff/ci-early-lsu_req
 	$(SIGNOFF) run signoff/hudson_lsu.toml --early $(BUILD)/synth/hudson_lsu/hudson_lsu.v --out $(BUILD)/signoff/ci-early-hudson_lsu
 
 ci-floorplan: ci-flow
-	$(MAKE) check-floorplan-lsu_bank check-floorplan-bad-case
+	$(MAKE) check-floorplan-lsu_bank check-floorplan-bad-case figures-bad-case
 
 ci-scan: ci-flow
 	$(MAKE) scan-shift-lsu_bank

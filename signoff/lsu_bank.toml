@@ -43,16 +43,19 @@ output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 20.0
 
+# The memories' Liberty is the kit's with zero internal energy and leakage, written by
+# scripts/sram_power_views.py, so macro_mw under [power] is each one's whole power. Its tables
+# are the kit's typical ones, and it stays the only timing view.
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+lib = { typical = "build/powerviews/fakeregfile_128x64.lib" }
 model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+lib = { typical = "build/powerviews/fakeram7_128x64.lib" }
 model = ["sim/fakeram7_128x64.sv"]
 
 [[allow]]
