@@ -3,6 +3,9 @@ PNR_CMD ?= laypnr
 EQUIV_CMD ?= eqcheck
 POPPY_CMD ?= poppy
 
+# repair commands of the ECO stage on a routed layout
+ECO_REPAIR ?= tools/hooks/eco_repair.tcl
+
 LEVELS := lsu_bank lsu_req hudson_lsu
 SYNTH_RTL ?= rtl/lsu_pkg.sv $(filter-out rtl/lsu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_OUT := $(BUILD)/synth
