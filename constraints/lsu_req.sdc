@@ -49,9 +49,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 if {$mode eq "shift"} {
-  lassign {4500 4500 4500 4500 4500 4500} captured_in used_in request_in launched_out early_out request_out
+  lassign {4500 4500 4500 4500 4500 4500 4500 4500} captured_in used_in request_in launched_out early_out request_out near_bus_out far_bus_out
 } else {
-  lassign {750 450 450 750 850 450} captured_in used_in request_in launched_out early_out request_out
+  lassign {750 450 450 750 850 450 600 650} captured_in used_in request_in launched_out early_out request_out near_bus_out far_bus_out
+}
+
+# The APB domain's chain is the last one (the stitcher gives the largest domain the first chains).
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 31} {incr chain} {
+  lappend clk_scan_in scan_in\[$chain\]
+  lappend clk_scan_out scan_out\[$chain\]
 }
 
 # request ports, from the notch edge
@@ -62,7 +70,7 @@ set_output_delay {*}$outside -max $request_out [get_ports req_ready*]
 set_output_delay {*}$outside -min 0 [get_ports req_ready*]
 
 # outcomes, bank and fill state, miss handshake and scan
-set captured [get_ports {out_* bank_ready* fill_req fill_done fill_line* mreq_ready scan_in*}]
+set captured [get_ports [concat {out_* bank_ready* fill_req fill_done fill_line* mreq_ready} $clk_scan_in]]
 set_input_delay {*}$outside -max $captured_in $captured
 set_input_delay {*}$outside -min 0 $captured
 
@@ -71,10 +79,18 @@ set used [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -max $used_in $used
 set_input_delay {*}$outside -min 0 $used
 
-# slot bus, fill start, miss requests and scan
-set launched [get_ports {slot_bus_* slot_new_* fill_go mreq_valid mreq_addr* mreq_size* mreq_store mreq_id* mreq_port* mreq_lines* scan_out*}]
+# fill start, miss requests and scan
+set launched [get_ports [concat {fill_go mreq_valid mreq_addr* mreq_size* mreq_store mreq_id* mreq_port* mreq_lines*} $clk_scan_out]]
 set_output_delay {*}$outside -max $launched_out $launched
 set_output_delay {*}$outside -min 0 $launched
+
+# slot bus copies, which cross the strip to their bank's edge
+set near_bus [get_ports {slot_bus_0* slot_bus_1* slot_new_0* slot_new_1*}]
+set_output_delay {*}$outside -max $near_bus_out $near_bus
+set_output_delay {*}$outside -min 0 $near_bus
+set far_bus [get_ports {slot_bus_2* slot_new_2*}]
+set_output_delay {*}$outside -max $far_bus_out $far_bus
+set_output_delay {*}$outside -min 0 $far_bus
 
 # release vectors, which the banks use in the cycle they arrive
 set early [get_ports {rel_bank* rel_replay*}]
@@ -88,6 +104,14 @@ set_input_delay {*}$apb_outside -max 4100 $apb_in
 set_input_delay {*}$apb_outside -min 0 $apb_in
 set_output_delay {*}$apb_outside -max 4100 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
+
+# the APB domain's scan chain
+set apb_scan_in [get_ports {scan_in[31]}]
+set apb_scan_out [get_ports {scan_out[31]}]
+set_input_delay {*}$apb_outside -max $captured_in $apb_scan_in
+set_input_delay {*}$apb_outside -min 0 $apb_scan_in
+set_output_delay {*}$apb_outside -max $launched_out $apb_scan_out
+set_output_delay {*}$apb_outside -min 0 $apb_scan_out
 
 # presetn is the raw APB reset pin with no clock of its own, and only the first stage of its
 # synchronizer reads it, so it is bounded like a crossing

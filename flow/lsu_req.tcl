@@ -13,8 +13,14 @@ set scan_chains 32
 set pdn_script pdn_partition.tcl
 set abstract 1
 
+# No repair at global route: the buffers and hold cells it adds land in the middle of the upper edge,
+# where the two bus copies leave the strip, and detailed routing then kept about 1,400 violations there.
+set route_repair 0
+
 # bank pins face each bank's bus edge: copies 0 and 1 up into u_bank0 and u_bank1, copy 2
 # down into u_bank2, whose pins u_bank3 shares, so u_bank3's own controls sit beside them
+# bus pins on every track of their one layer
+set pin_track_step 1
 set level_x $req_x
 set level_y $req_y
 set aligned_pins {}

@@ -35,14 +35,16 @@ set bank_height 60.48
 # Synthesis: 34,659 cells. Scan flops, taps, port buffers and placement bring that to
 # 6,527 um2, which at 52% needs 12,550 um2. The strip spans both upper banks (280.4 um), so
 # its core is 45.4 um high.
-set req_height 47.52
+set req_height 54.00
 
 # channels and margins of the top
 set top_edge_margin 3.456
 set top_bottom_margin 1.728
 set top_top_margin 1.728
 set bank_channel_x 11.0
-set channel_y 7.0
+# Horizontal channels take the specification's widest, 12 um: the one above u_req carries u_bank0's
+# fill, victim and scan nets, the one below it the upper banks' results on their way to the res strip.
+set channel_y 12.0
 set strip_gap 1.728
 set res_width 6.912
 set fill_width 10.368

@@ -3,7 +3,7 @@ design = "designs/lsu_req.json"
 
 [files]
 synth = "build/synth/lsu_req/lsu_req.v"
-def = "build/flow/lsu_req/place.def"
+def = "build/flow/lsu_req/final.def"
 gds = "build/flow/lsu_req/lsu_req.gds"
 
 [[mode]]
@@ -32,6 +32,16 @@ output_ns = [0.0, 0.450]
 name = ["rel_bank*", "rel_replay*"]
 modes = ["func"]
 output_ns = [0.0, 0.850]
+
+[[timing.port]]
+name = ["slot_bus_0*", "slot_bus_1*", "slot_new_0*", "slot_new_1*"]
+modes = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["slot_bus_2*", "slot_new_2*"]
+modes = ["func"]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["*"]
