@@ -3,7 +3,12 @@ source $::env(FLOW_DIR)/read_corners.tcl
 source $::env(FLOW_DIR)/top_outline.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL).tcl
 
-read_db $::env(OUT)/route.odb
+# the routed layout, or its timing repair where the level has that stage
+if {[info exists ::env(FINISH_FROM)]} {
+  read_db $::env(OUT)/$::env(FINISH_FROM).odb
+} else {
+  read_db $::env(OUT)/route.odb
+}
 set ::clock_tree_built 1
 foreach sdc $::env(SDC) {
   read_sdc $sdc
@@ -31,6 +36,13 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $::env(OUT)/fi
 # reports on extracted wires
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# parasitics for the timing views and flat timing
+# The kit's extraction rules have one corner, so the three files hold the same extraction.
+foreach name {ss tt ff} {
+  write_spef $::env(OUT)/$::env(LEVEL)_$name.spef
+}
+
 drt::check_drc -output_file $reports/final_drc.rpt
 report_clock_skew -digits 1 > $reports/final_skew.rpt
 report_clock_skew -hold -digits 1 >> $reports/final_skew.rpt

@@ -4,6 +4,11 @@ OPENROAD ?= openroad
 FLOW_OUT := $(BUILD)/flow
 FLOW_LEVELS := lsu_bank lsu_req hudson_lsu
 
+# Each level's thread count is fixed, because the placer and router give other results at another count.
+FLOW_THREADS_lsu_bank := 4
+FLOW_THREADS_lsu_req := 8
+FLOW_THREADS_hudson_lsu := 8
+
 NETLIST_lsu_bank ?= $(BUILD)/synth/lsu_bank/lsu_bank.v
 NETLIST_lsu_req ?= $(BUILD)/synth/lsu_req/lsu_req.v
 NETLIST_hudson_lsu ?= $(BUILD)/synth/hudson_lsu/hudson_lsu.v
@@ -30,14 +35,14 @@ STAGE = flow/stage.sh
 PNR_RUN = $(if $(PNR_CMD),$(PNR_CMD),$(error PNR_CMD is not set; the tool settings in tools/ define it))
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),floorplan-$(level) place-$(level) model-$(level) image-$(level) check-floorplan-$(level))
-.PHONY: floorplan images check-floorplan-bad-case
+.PHONY: floorplan images final-images check-floorplan-bad-case
 
 floorplan-lsu_req: floorplan-lsu_bank
 floorplan-hudson_lsu: model-lsu_bank model-lsu_req
 
 define flow_level
 floorplan-$(1):
-	@LSU_MODE=layout THREADS=$(THREADS) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  NETLIST=$$(NETLIST_$(1)) SDC="$$(SDC_$(1))" BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/floorplan.sha256 \
 	  "$$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOORPLAN_SCRIPTS) flow/$(1).tcl $$(BLOCK_LEFS_$(1)) $$(subst @CORNER@,ss,$$(BLOCK_LIBS_$(1)))" \
@@ -45,7 +50,7 @@ floorplan-$(1):
 	  $$(PNR_RUN) flow/floorplan.tcl
 
 place-$(1): floorplan-$(1)
-	@LSU_MODE=layout THREADS=$(THREADS) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  SDC="$$(SDC_$(1))" BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/place.sha256 \
 	  "$$(FLOW_OUT)/$(1)/floorplan.odb $$(SDC_$(1)) $(PLACE_SCRIPTS) flow/$(1).tcl $$(subst @CORNER@,ss,$$(BLOCK_LIBS_$(1)))" \
@@ -60,22 +65,38 @@ image-$(1): place-$(1)
 	  "doc/images/$(1)_place.png" \
 	  sh -c 'mkdir -p doc/images && exec $$(OPENROAD) -exit -no_init -threads 1 flow/image.tcl'
 
+# the routed layout, with its wires
+final-image-$(1):
+	@LEVEL=$(1) DEF=$$(FLOW_OUT)/$(1)/final.def IMAGE=doc/images/$(1)_final.png FLOW_DIR=flow \
+	  PLATFORM_DIR=$$(PLATFORM_DIR) BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
+	  $$(STAGE) $$(FLOW_OUT)/$(1)/final_image.sha256 \
+	  "$$(FLOW_OUT)/$(1)/final.def $(IMAGE_SCRIPTS) $$(BLOCK_LEFS_$(1))" \
+	  "doc/images/$(1)_final.png" \
+	  sh -c 'mkdir -p doc/images && exec $$(OPENROAD) -exit -no_init -threads 1 flow/image.tcl'
+
 check-floorplan-$(1): place-$(1)
 	@LEVEL=$(1) DEF=$$(FLOW_OUT)/$(1)/place.def OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" $$(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# timing views of a placed partition at the three corners that sign-off reads, each in a
-# session of its own
+# Timing views of a partition at the three corners that sign-off reads, each in a session of its own,
+# with the abstract. They come from the routed layout and its extracted parasitics. MODEL_FROM_LEVEL=place
+# takes the placed layout instead (estimated wires, ideal clock) while the partition is not routed yet,
+# and the rule says which one the levels above get.
+MODEL_FROM_lsu_bank ?= final
+MODEL_FROM_lsu_req ?= final
+
 define flow_model
-model-$(1): place-$(1)
+model-$(1): $(if $(filter place,$(MODEL_FROM_$(1))),place-$(1),finish-$(1))
+	@echo "model-$(1): views of the $(if $(filter place,$(MODEL_FROM_$(1))),placed,routed) layout ($(MODEL_FROM_$(1)).odb)"
 	@for corner in SS TT FF; do \
-	  LSU_MODE=layout THREADS=$(THREADS) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) CORNER=$$$$corner \
-	    MODEL_SDC="$$(MODEL_SDC_$(1))" \
+	  view=$$$$(echo $$$$corner | tr A-Z a-z); \
+	  LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) CORNER=$$$$corner \
+	    MODEL_SDC="$$(MODEL_SDC_$(1))" MODEL_FROM=$(MODEL_FROM_$(1)) \
 	    $$(STAGE) $$(FLOW_OUT)/$(1)/model_$$$$corner.sha256 \
-	    "$$(FLOW_OUT)/$(1)/place.odb $$(MODEL_SDC_$(1)) $(MODEL_SCRIPTS)" \
-	    "$$(FLOW_OUT)/$(1)/$(1)_$$$$(echo $$$$corner | tr A-Z a-z).lib" \
+	    "$$(FLOW_OUT)/$(1)/$(MODEL_FROM_$(1)).odb $(if $(filter final,$(MODEL_FROM_$(1))),$$(FLOW_OUT)/$(1)/$(1)_$$$$view.spef) $$(MODEL_SDC_$(1)) $(MODEL_SCRIPTS)" \
+	    "$$(FLOW_OUT)/$(1)/$(1)_$$$$view.lib" \
 	    $$(PNR_RUN) flow/model.tcl || exit 1; \
 	done
 endef
@@ -89,11 +110,11 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(P
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: $(foreach level,$(PARTITIONS),cts-$(level) route-$(level) finish-$(level))
+.PHONY: $(foreach level,$(PARTITIONS),cts-$(level) route-$(level) eco-$(level) finish-$(level))
 
 define flow_partition
 cts-$(1): place-$(1)
-	@LSU_MODE=layout THREADS=$(THREADS) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  SDC="$$(SDC_$(1))" \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/cts.sha256 \
 	  "$$(FLOW_OUT)/$(1)/place.odb $$(SDC_$(1)) $(CORNER_SCRIPTS) flow/cts.tcl flow/$(1).tcl" \
@@ -101,19 +122,28 @@ cts-$(1): place-$(1)
 	  $$(PNR_RUN) flow/cts.tcl
 
 route-$(1): cts-$(1)
-	@LSU_MODE=layout THREADS=$(THREADS) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  SDC="$$(SDC_$(1))" \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/route.sha256 \
 	  "$$(FLOW_OUT)/$(1)/cts.odb $$(SDC_$(1)) $(CORNER_SCRIPTS) flow/route.tcl flow/$(1).tcl" \
 	  "$$(FLOW_OUT)/$(1)/route.odb" \
 	  $$(PNR_RUN) flow/route.tcl
 
-finish-$(1): route-$(1)
-	@LSU_MODE=layout THREADS=$(THREADS) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+# timing repair on the routed layout's extracted wires, with the touched nets routed again
+eco-$(1): route-$(1)
+	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  SDC="$$(SDC_$(1))" \
+	  ECO_REPAIR=$$(ECO_REPAIR) $$(STAGE) $$(FLOW_OUT)/$(1)/eco.sha256 \
+	  "$$(FLOW_OUT)/$(1)/route.odb $$(SDC_$(1)) $(CORNER_SCRIPTS) flow/eco.tcl flow/$(1).tcl $$(ECO_REPAIR)" \
+	  "$$(FLOW_OUT)/$(1)/eco.odb" \
+	  $$(PNR_RUN) flow/eco.tcl
+
+finish-$(1): eco-$(1)
+	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  SDC="$$(SDC_$(1))" FINISH_FROM=eco \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/finish.sha256 \
-	  "$$(FLOW_OUT)/$(1)/route.odb $$(SDC_$(1)) $(CORNER_SCRIPTS) flow/finish.tcl flow/$(1).tcl" \
-	  "$$(FLOW_OUT)/$(1)/final.odb $$(FLOW_OUT)/$(1)/final.def $$(FLOW_OUT)/$(1)/final.v" \
+	  "$$(FLOW_OUT)/$(1)/eco.odb $$(SDC_$(1)) $(CORNER_SCRIPTS) flow/finish.tcl flow/$(1).tcl" \
+	  "$$(FLOW_OUT)/$(1)/final.odb $$(FLOW_OUT)/$(1)/final.def $$(FLOW_OUT)/$(1)/final.v $$(foreach view,ss tt ff,$$(FLOW_OUT)/$(1)/$(1)_$$(view).spef)" \
 	  $$(PNR_RUN) flow/finish.tcl
 	@LEVEL=$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/gds.sha256 \
@@ -124,9 +154,58 @@ finish-$(1): route-$(1)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call flow_partition,$(level))))
 
+# the top from placement to GDS on the partitions' views, its layout merged with theirs
+TOP_OUT := $(FLOW_OUT)/hudson_lsu
+TOP_STAGE_ENV = LSU_MODE=layout THREADS=$(FLOW_THREADS_hudson_lsu) LEVEL=hudson_lsu OUT=$(TOP_OUT) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+  SDC="$(SDC_hudson_lsu)" BLOCK_LIBS="$(BLOCK_LIBS_hudson_lsu)"
+TOP_STAGE_INPUTS := $(SDC_hudson_lsu) $(CORNER_SCRIPTS) flow/hudson_lsu.tcl \
+  $(foreach view,ss ff,$(subst @CORNER@,$(view),$(BLOCK_LIBS_hudson_lsu)))
+TOP_BLOCK_GDS := $(foreach level,$(PARTITIONS),$(FLOW_OUT)/$(level)/$(level).gds)
+
+.PHONY: cts-hudson_lsu route-hudson_lsu finish-hudson_lsu
+
+# The clock at each partition's pin plus its view's insertion delay, against the top's registers, at SS
+# and FF in a session each: $(1) is the stage's database, $(2) the parasitics it adds.
+top_balance = for corner in SS FF; do \
+	  view=$$(echo $$corner | tr A-Z a-z); \
+	  $(TOP_STAGE_ENV) CORNER=$$corner BALANCE_FROM=$(1) \
+	    $(STAGE) $(TOP_OUT)/$(1)_balance_$$corner.sha256 \
+	    "$(TOP_OUT)/$(1).odb $(2) $(SDC_hudson_lsu) flow/read_liberty.tcl flow/clock_balance.tcl $(subst @CORNER@,$$view,$(BLOCK_LIBS_hudson_lsu))" \
+	    "$(TOP_OUT)/reports/$(1)_clock_balance_$$view.rpt" \
+	    $(PNR_RUN) flow/clock_balance.tcl || exit 1; \
+	done
+
+cts-hudson_lsu: place-hudson_lsu
+	@$(TOP_STAGE_ENV) $(STAGE) $(TOP_OUT)/cts.sha256 \
+	  "$(TOP_OUT)/place.odb $(TOP_STAGE_INPUTS) flow/cts_top.tcl" \
+	  "$(TOP_OUT)/cts.odb" \
+	  $(PNR_RUN) flow/cts_top.tcl
+	@$(call top_balance,cts)
+
+route-hudson_lsu: cts-hudson_lsu
+	@$(TOP_STAGE_ENV) $(STAGE) $(TOP_OUT)/route.sha256 \
+	  "$(TOP_OUT)/cts.odb $(TOP_STAGE_INPUTS) flow/route.tcl" \
+	  "$(TOP_OUT)/route.odb" \
+	  $(PNR_RUN) flow/route.tcl
+
+finish-hudson_lsu: route-hudson_lsu
+	@$(TOP_STAGE_ENV) $(STAGE) $(TOP_OUT)/finish.sha256 \
+	  "$(TOP_OUT)/route.odb $(TOP_STAGE_INPUTS) flow/finish.tcl" \
+	  "$(TOP_OUT)/final.odb $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(foreach view,ss tt ff,$(TOP_OUT)/hudson_lsu_$(view).spef)" \
+	  $(PNR_RUN) flow/finish.tcl
+	@LEVEL=hudson_lsu PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(BLOCK_LEFS_hudson_lsu)" \
+	  $(STAGE) $(TOP_OUT)/gds.sha256 \
+	  "$(TOP_OUT)/final.def flow/gds.py $(GDS_LEFS) $(BLOCK_LEFS_hudson_lsu) $(GDS_CELLS) $(TOP_BLOCK_GDS)" \
+	  "$(TOP_OUT)/hudson_lsu.gds" \
+	  $(KLAYOUT_PYTHON) flow/gds.py --def $(TOP_OUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) $(BLOCK_LEFS_hudson_lsu) --gds $(GDS_CELLS) --blocks $(TOP_BLOCK_GDS) --allow-empty 'fake*' \
+	  --out $(TOP_OUT)/hudson_lsu.gds
+	@$(call top_balance,final,$(TOP_OUT)/hudson_lsu_$$view.spef)
+
 floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
 place: $(foreach level,$(FLOW_LEVELS),place-$(level))
 images: $(foreach level,$(FLOW_LEVELS),image-$(level))
+final-images: $(foreach level,$(FLOW_LEVELS),final-image-$(level))
 
 check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
 

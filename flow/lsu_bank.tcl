@@ -23,11 +23,16 @@ set macro_strap_pitch 2.16
 
 # pins, west to east on the bus edge; the inner edge keeps below the 33.6 um data macros,
 # whose first pin channel runs up that edge
+# Each edge keeps one layer. A mirrored copy lands a pin on the top's track only where twice the
+# layer's track offset matches its position modulo the pitch, and no one position does so for M3 and
+# M5 together (or M4 and M6): u_bank0 (MY) is placed for M5, u_bank2 and u_bank3 (MX) for M4.
+# bus pins on every track of their one layer
+set pin_track_step 1
 set macro_row_bottom [um [expr {$bank_height - $core_margin - 33.6 - $macro_halo_y}]]
 set pin_rules [list \
-  {bottom 2 6 {M3 M5} {clk rst_n scan_en bank_id* scan_in* scan_out*}} \
-  {bottom 6 98 {M3 M5} {slot_new* rel* slot_bus*}} \
-  {bottom 98 102 {M3 M5} {out_served* out_complete* out_miss* out_row1* bank_ready}} \
-  {bottom 102 117 {M3 M5} {fill_*}} \
-  {bottom 117 132 {M3 M5} {vic_*}} \
-  [list left 2 [um [expr {$macro_row_bottom - 1}]] {M4 M6} {ok_out* ok_in* res_valid* res_id* res_data*}]]
+  {bottom 2 6 {M5} {clk rst_n scan_en bank_id* scan_in* scan_out*}} \
+  {bottom 6 98 {M5} {slot_new* rel* slot_bus*}} \
+  {bottom 98 102 {M5} {out_served* out_complete* out_miss* out_row1* bank_ready}} \
+  {bottom 102 117 {M5} {fill_*}} \
+  {bottom 117 132 {M5} {vic_*}} \
+  [list left 2 [um [expr {$macro_row_bottom - 1}]] {M4} {ok_out* ok_in* res_valid* res_id* res_data*}]]

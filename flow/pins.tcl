@@ -1,6 +1,9 @@
 # pin placement by rule
-# Pins sit on every other track of their layer, so a mirrored copy whose tracks are a few nm
-# off still leaves the router room beside each pin.
+# Pins sit on every other track of their layer unless a level sets pin_track_step to 1, where its
+# pins must be dense and every copy of the level lands on the top's tracks.
+if {![info exists pin_track_step]} {
+  set pin_track_step 2
+}
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -39,8 +42,12 @@ proc edge_tracks {edge layer} {
 }
 
 proc track_is_free {edge layer index} {
-  global pin_used
-  foreach neighbour [list [expr {$index - 1}] $index [expr {$index + 1}]] {
+  global pin_used pin_track_step
+  set neighbours [list $index]
+  if {$pin_track_step > 1} {
+    set neighbours [list [expr {$index - 1}] $index [expr {$index + 1}]]
+  }
+  foreach neighbour $neighbours {
     if {[dict exists $pin_used $edge $layer $neighbour]} {
       return 0
     }
@@ -90,7 +97,7 @@ proc rule_ports {patterns} {
 
 # spread ports evenly over a stretch of an edge, alternating layers by position
 proc spread_pins {edge from to layers patterns} {
-  global dbu
+  global dbu pin_track_step
   set ports [rule_ports $patterns]
   if {[llength $ports] == 0} {
     return
@@ -98,7 +105,7 @@ proc spread_pins {edge from to layers patterns} {
   set slots {}
   foreach layer $layers {
     set tracks [edge_tracks $edge $layer]
-    for {set index 0} {$index < [llength $tracks]} {incr index 2} {
+    for {set index 0} {$index < [llength $tracks]} {incr index $pin_track_step} {
       set position [lindex $tracks $index]
       if {$position >= $from * $dbu && $position <= $to * $dbu && [track_is_free $edge $layer $index]} {
         lappend slots [list $position $layer $index]

@@ -17,16 +17,45 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set reports $::env(OUT)/reports
 file mkdir $reports
 
-# global route; any overflow stops the stage here
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+# global route; any overflow stops the stage here, unless the level lets it through for a first pass
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
+  global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion
+} else {
+  global_route -congestion_report_file $reports/congestion.rpt -verbose
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/groute_summary.rpt
 report_worst_slack -min -digits 1 >> $reports/groute_summary.rpt
 
+# Repair on the routed wires, where a level allows it. Long nets take detours that placement's
+# estimate did not see, and their buffers are left driving twice the load they were sized for.
+if {![info exists route_repair]} {
+  set route_repair 1
+}
+if {$route_repair} {
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 >> $reports/groute_summary.rpt
+report_worst_slack -min -digits 1 >> $reports/groute_summary.rpt
+}
+
 # The kit has no antenna rules, so this only confirms that nothing is flagged.
 check_antennas -report_file $reports/antenna.rpt
 
+set droute_args {}
+if {[info exists droute_end_iter]} {
+  set droute_args [list -droute_end_iter $droute_end_iter]
+}
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1
+  -top_routing_layer $max_routing_layer -verbose 1 {*}$droute_args
 
 write_db $::env(OUT)/route.odb
