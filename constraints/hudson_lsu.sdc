@@ -60,8 +60,19 @@ set request_out [get_ports req_ready*]
 set load_out [get_ports {ld_valid* ld_data* ld_id*}]
 set l2_in [get_ports {miss_ready fill_valid fill_addr* fill_way* fill_data* evict_ready}]
 set l2_out [get_ports {miss_valid miss_addr* miss_size* miss_store miss_id* miss_port* miss_lines* fill_ready evict_valid evict_addr* evict_data*}]
-set test_in [get_ports {scan_en scan_in*}]
-set test_out [get_ports scan_out*]
+# Chain 39 is u_req's APB domain chain (the last of its 32), so its ports count from pclk.
+set clk_scan_in {scan_en}
+set clk_scan_out {}
+for {set chain 0} {$chain < 104} {incr chain} {
+  if {$chain != 39} {
+    lappend clk_scan_in scan_in\[$chain\]
+    lappend clk_scan_out scan_out\[$chain\]
+  }
+}
+set test_in [get_ports $clk_scan_in]
+set test_out [get_ports $clk_scan_out]
+set apb_test_in [get_ports {scan_in[39]}]
+set apb_test_out [get_ports {scan_out[39]}]
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
@@ -71,6 +82,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0 [concat $request_in $l2_in $test_in]
   set_output_delay {*}$outside -max 4000 [concat $request_out $load_out $l2_out $test_out]
   set_output_delay {*}$outside -min 0 [concat $request_out $load_out $l2_out $test_out]
+  set_input_delay {*}$apb_outside -max 4000 $apb_test_in
+  set_input_delay {*}$apb_outside -min 0 $apb_test_in
+  set_output_delay {*}$apb_outside -max 4000 $apb_test_out
+  set_output_delay {*}$apb_outside -min 0 $apb_test_out
 } else {
   # vector issue
   set_input_delay {*}$outside -max 390 $request_in
@@ -93,6 +108,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0 $test_in
   set_output_delay {*}$outside -max 390 $test_out
   set_output_delay {*}$outside -min 0 $test_out
+  set_input_delay {*}$apb_outside -max 390 $apb_test_in
+  set_input_delay {*}$apb_outside -min 0 $apb_test_in
+  set_output_delay {*}$apb_outside -max 390 $apb_test_out
+  set_output_delay {*}$apb_outside -min 0 $apb_test_out
 }
 
 # apb, the same in both modes

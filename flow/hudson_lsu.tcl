@@ -5,16 +5,26 @@
 # gets a placement blockage as well.
 
 set core_margin 1.08
+# The request ports' buffers need the two rows between the notch's top edge and u_req's halo.
+# With the usual margin there is no row, and the buffers were placed up to 100 um away.
+set notch_top_margin 0.1
 set die_area [list $notch_x 0 $top_width 0 $top_width $top_height 0 $top_height 0 $notch_y $notch_x $notch_y]
 set core_area [list \
   [um [expr {$notch_x + $core_margin}]] $core_margin \
   [um [expr {$top_width - $core_margin}]] $core_margin \
   [um [expr {$top_width - $core_margin}]] [um [expr {$top_height - $core_margin}]] \
   $core_margin [um [expr {$top_height - $core_margin}]] \
-  $core_margin [um [expr {$notch_y + $core_margin}]] \
-  [um [expr {$notch_x + $core_margin}]] [um [expr {$notch_y + $core_margin}]]]
+  $core_margin [um [expr {$notch_y + $notch_top_margin}]] \
+  [um [expr {$notch_x + $core_margin}]] [um [expr {$notch_y + $notch_top_margin}]]]
 
 set place_density 0.60
+
+# The top's global route still overflows (the channels and the crossing over u_bank2 are short of
+# tracks), so this pass routes through the congestion and stops detailed routing after a few rounds,
+# to give a layout that sign-off can read. Neither setting is for a final layout.
+set route_allow_congestion 1
+set route_repair 0
+set droute_end_iter 6
 set min_routing_layer M2
 set max_routing_layer M7
 set scan_chains 8
@@ -50,3 +60,14 @@ set pin_rules [list \
   [list notch_v $strip_bottom [um [expr {$notch_y - 1.0}]] {M4 M6} {ld_valid* ld_id* ld_data*}] \
   [list right $strip_bottom [um [expr {$req_y - 1.0}]] {M4 M6} {miss_* fill_* evict_*}] \
   [list left [um [expr {$notch_y + 1.0}]] [um [expr {$top_height - 1.0}]] {M4 M6} {clk rst_n scan_en scan_in* scan_out*}]]
+
+# The stages after placement define a slow and a fast corner, and the partitions' views are
+# read for each here, before the design, since the shared corner script reads the kit alone.
+if {[info exists ::env(BLOCK_LIBS)] && [info commands ::sta::scenes] ne ""
+    && "slow" in [lmap scene [sta::scenes] {$scene name}]} {
+  foreach {scene view} {slow ss fast ff} {
+    foreach lib $::env(BLOCK_LIBS) {
+      read_liberty -corner $scene [string map [list @CORNER@ $view] $lib]
+    }
+  }
+}

@@ -69,3 +69,24 @@ foreach {name box patterns} $region_cells {
   }
   puts "top_blocks: $members cells in the $name strip"
 }
+
+# u_req's third slot bus copy and u_bank3's own controls run straight over u_bank2 on M7 and need
+# no buffer on the way. A repair buffer could only stand beside u_bank2, in the res strip, and
+# would pull the bus through that column, so these nets are kept as they are.
+set kept 0
+foreach net [$block getNets] {
+  set names {}
+  set cells 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend names [[$iterm getInst] getName]
+    } else {
+      incr cells
+    }
+  }
+  if {$cells == 0 && [llength [$net getBTerms]] == 0 && "u_req" in $names && "u_bank3" in $names} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "top_blocks: $kept nets between u_req and u_bank3 kept without buffers"

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/hudson_lsu/hudson_lsu.v"
-def = "build/flow/hudson_lsu/place.def"
+def = "build/flow/hudson_lsu/final.def"
 gds = "build/flow/hudson_lsu/hudson_lsu.gds"
 
 [power]
