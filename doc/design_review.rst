@@ -46,8 +46,9 @@ in the Hudson-LSU specification, section "Protocol models".
        unknown.
      - serious
      - After ``rst_n`` each bank writes all 128 sets invalid before ``req_ready`` and ``fill_ready`` rise.
-     - the four-state reset simulation, sign-off ``gatesim`` from all ones, and ``+test=reset_core`` with an
-       access in the first cycle after the sweep
+     - ``make reset-check-LEVEL`` (four-state, every level, synthesized, placed and routed netlists), which
+       fails with ``ld_valid`` unknown when the sweep is taken out, ``make gatesim-ones``, sign-off
+       ``gatesim``, and ``+test=reset_core`` with an access in the first cycle after the sweep
    * - R5
      - A bank reuses the last tag result for a repeated row after a fill has replaced that way, and returns
        the new line's bytes as the old line's.
@@ -89,7 +90,8 @@ in the Hudson-LSU specification, section "Protocol models".
      - serious
      - The split is 2.5% at the top and 0.5% in each partition, and the sources are the strap segments under
        each 16 µm bump pad. The locked limits match.
-     - sign-off ``ir`` at each level
+     - sign-off ``ir`` at each level, the top's sources written by ``scripts/top_power_sources.py`` and
+       checked against the outline in CI
    * - R11
      - At 12 slots the bus is 2,148 bits, more than the 2,100 M7 tracks across a 135 µm bank.
      - serious
@@ -117,7 +119,7 @@ in the Hudson-LSU specification, section "Protocol models".
      - moderate
      - The views used for power are derived by a committed script with the placeholder energies removed, so
        1.5 mW is each SRAM's whole power.
-     - sign-off ``power`` report, with 15 mW of macro power per bank
+     - sign-off ``power`` report on the routed bank, with 15.0 mW of macro power of 20.2 mW (run 10)
 
 Changes after the review
 ------------------------
@@ -197,7 +199,8 @@ testbench rather than by a second review.
    * - C10
      - A handler that reads memory for line B before it takes B's eviction returns B without the store.
      - serious
-     - The data of a fill includes every eviction the handler accepted before the fill handshake.
+     - The data of a fill includes every eviction of its line that the handler accepted before it took the
+       request. The block holds a request while the evict buffer holds its line (S1 below).
      - the message model, and the testbench's miss handler keeps the rule
    * - C11
      - A request entering slot 0 while a replay holds slot position 0 overwrites the banks' mirror before the
@@ -206,3 +209,61 @@ testbench rather than by a second review.
      - The slot 0 mirror keeps a replay until its cycle 3, and ``slot_new[0]`` takes slot 0 back only after
        the replay's release.
      - the pipeline model
+
+Second review
+-------------
+
+A second reading of the plan found five more cases. Each was checked on the design as it then stood, by a
+directed test, the message model or a layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - S1
+     - Line L is dirty and a fill of M moves it to the evict buffer while ``evict_ready`` is low. A load of L
+       misses, and its replay request leaves at once. A handler that reads L when it takes the request
+       returns the old data, and the cache then holds the old L, clean.
+     - serious
+     - Fixed. A request is held while the evict buffer holds one of its lines, and a fill includes every
+       eviction of its line taken before the request.
+     - the message model (fault ``FAULT_REQUEST_BEFORE_EVICTION``), and the miss-behind-eviction case of
+       ``+test=evict`` with a handler that reads memory when it takes a request
+   * - S2
+     - L and M share a set and are absent. Loads of L and M and a store to L miss together, and requests
+       for L, M and L leave at once. The first fill of L lets the store complete, the fill of M evicts L,
+       and the second fill of L writes data read before the store.
+     - serious
+     - Fixed. One request is outstanding at a time, and the handler sends no fill but the ones it owes, so
+       only the owed fills can change the cache while the handler holds data it has read.
+     - the message model (fault ``FAULT_REQUEST_BEFORE_FILLS_DONE``), and the second-fill case of
+       ``+test=fill_race`` with a handler that reads memory when it takes a request
+   * - S3
+     - A store to 0x0000 and a load from 0x1000 clash falsely, both miss and are held. If B's line returns
+       first, the plan's rules would wait for B's release before the next fill while B waits for A.
+     - serious
+     - Already handled. A fill is taken whenever the held head is not eligible (C7), and with one request
+       at a time the handler sees B's request only after A's fill. Fills of an access's two lines may
+       still come in either order.
+     - both models, and the false-clash cases with late fills in ``+test=clash``
+   * - S4
+     - A load misses while ports 1 to 3 keep sending loads that hit. The fill waits for every released access
+       to return its outcome, and new accesses are released every cycle.
+     - serious
+     - Already handled. From the first held access on, nothing is released until every held access has
+       completed (the freeze of the specification's "Freeze and serial replay"), so the outcomes drain and
+       the fill is taken.
+     - the hit-stream case of ``+test=fill_race``
+   * - S5
+     - The request strip at 23 µm has 838 horizontal tracks on M4 and M6, and all 1,432 bus bits cross its
+       middle.
+     - serious
+     - Fixed in the floorplan. The strip was 47.52 µm at the first placement, and its global route then
+       overflowed on 190 gcell edges, all between ``x`` = 100 and 160 µm. It is now 54.0 µm high and routes
+       with no overflow (see the specification, "Partitions").
+     - the request partition's global route

@@ -242,9 +242,21 @@ Among loads alone, or stores alone, that is age order, but a load released ahead
 loads go first, can send its request first.
 
 ``miss_valid`` stays 1 with its payload unchanged until the request is taken. The miss handler may hold
-``miss_ready`` at 0 for any time. The block then keeps working, and the accesses that missed wait. The block
-passes at most one request every two cycles toward the miss port. The port's two-entry register stage can
-then offer two requests in consecutive cycles only after ``miss_ready`` has been held at 0.
+``miss_ready`` at 0 for any time. The block then keeps working, and the accesses that missed wait.
+
+One request is outstanding at a time. After a request naming ``k`` lines is taken, ``miss_valid`` rises again
+only when ``k`` fills have been accepted and the block has finished them, which is at least six cycles after the
+last of those fills is accepted. A request is also held back while the evict buffer holds one of its lines,
+that is while ``evict_valid`` is 1 and ``evict_addr`` equals ``miss_addr[39:6]`` or ``miss_addr[39:6] + 1``,
+and is offered after that eviction has been taken. Requests waiting behind it stay in the block, in the order
+their misses were found.
+
+These rules let the handler read a line from its memory as soon as it takes the request, because only the
+fills that are owed can change the cache until they arrive, and the two lines of one request lie in
+neighbouring sets, so neither fill can replace the other line. A line that the request names either stays
+absent until its fill, or is present and its fill changes nothing. With fills of two requests owed, a fill
+could bring back a line that a store changed and that was then evicted again, and a request could
+otherwise overtake the eviction of its own line.
 
 Fill port
 ^^^^^^^^^
@@ -256,15 +268,14 @@ core is out of reset. The handler may raise, change or drop a fill before it is 
 The miss handler must:
 
 #. take every replay request
-#. answer every replay request with a fill of each line named in ``miss_lines`` (one accepted fill of a line
-   answers every request for that line transferred before it)
+#. answer every replay request with one fill of each line named in ``miss_lines``, in either order when it
+   names two, and send no other fill
 #. choose the way in ``fill_way`` (any of 0 to 3)
-#. present, at the edge that accepts a fill, data that includes every eviction accepted at an earlier edge,
-   including one accepted after the fill was first offered
+#. present in a fill data that includes every eviction of that line accepted before the request was taken
 #. take every eviction without waiting for a fill to be accepted
 
-A fill that answers no request is taken like any other. If the handler keeps these rules, every accepted
-access completes.
+If the handler keeps these rules, every accepted access completes. A fill that answers no request would be
+counted against the outstanding one and could replace a line that the handler has already read for it.
 
 A fill of a line that is not present replaces the way ``fill_way`` of set ``fill_addr[12:6]``. If the victim
 is valid and any of its bytes were written since it was filled, the whole victim line is offered on the evict
@@ -326,10 +337,14 @@ Where requests meet
    * - fill whose victim is dirty
      - The victim line is offered on the evict port. The next fill waits until it is taken.
    * - two replay requests for one line
-     - Both are answered by one fill accepted after both were taken. A second fill of the line changes
-       nothing.
-   * - eviction and a later fill of the same line
-     - The fill data must include the evicted data (handler rule 4).
+     - The second leaves only after the fill that answers the first is finished. Its own fill changes nothing
+       if the line is still present, and otherwise brings the line with every eviction taken before the
+       request (handler rule 4).
+   * - miss of a line that waits in the evict buffer
+     - The replay request waits until the eviction is taken, so the fill includes the evicted data.
+   * - fill while a stream of hits goes on
+     - Every port stops releasing from the first held access on (see "any miss in the block"), so the fill is
+       taken once the accesses already released have returned their outcomes.
    * - APB counter read during a core reset
      - Completes without wait states, with 0.
 

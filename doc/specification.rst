@@ -440,6 +440,14 @@ copied only into an empty miss port register, so at most one leaves ``lsu_req`` 
 the miss port. Each request names the access (address, size, kind, id, port) and its missing lines. The miss
 handler must answer every replay request with a fill of each missing line.
 
+The top's stage offers one request at a time. When the handler takes a request it loads a two-bit count of
+the lines owed, which each ``fill_done`` lowers by one, and the next request is offered only at zero. It is
+also held while the evict buffer is valid and its line equals the request's first line or the one after.
+``fill_done`` rises after the fill's victim has been loaded into the evict buffer, so the comparison always
+sees the eviction of the fill before. A request's two lines lie in neighbouring sets, so neither of its fills
+can replace the other line. The offered request is copied into a port register, so ``miss_*`` stay 0 while
+``miss_valid`` is 0.
+
 When a fill of line ``F`` is done, every held entry whose replay request has left the FIFO clears
 missing-line bit 0 if its first line is ``F`` and bit 1 if its next line is ``F``. An entry whose request is
 still queued keeps its lines, so it becomes eligible only after its own request has left, and its lane entry
@@ -839,8 +847,18 @@ needs, at 134.784 µm, so its outline is 134.784 × 60.48 µm (a core of 132.624
 pair of rows for the hold buffers at the SRAM pins. The first placement fills 45.2% of it.
 
 ``u_req`` spans the top arm under both upper banks, 280.368 µm. Its standard cells take 6,527 µm² with the
-port buffers of placement, which at 52% needs 12,550 µm², so its core is 278.208 × 45.36 µm and its outline
-280.368 × 47.52 µm. The placement fills 51.7% of it.
+port buffers of placement, which at 52% would need a core 45.36 µm high. The height is set instead by the
+horizontal tracks at the middle of the strip (below), so the core is 278.208 × 51.84 µm and the outline
+280.368 × 54.0 µm, which the placement fills to about 46%.
+
+Every slot bit leaves the strip twice on its upper edge, once under ``u_bank0`` (``x`` below 135 µm) and once
+under ``u_bank1`` (``x`` above 147 µm), so each of the 1,432 bus bits crosses the middle of the strip
+horizontally, beside about 450 request bits on their way from the notch edge to the slots and the strip's own
+wiring. A core 51.84 µm high gives 1,080 tracks on M4 and 810 on M6, of which the supply straps (a pair every
+5.4 µm) take about 15%, so about 1,770 tracks on the two upper horizontal layers and 1,440 on M2, where the
+rails and cell pins take most. At 47.52 µm the global route overflowed on 190 gcell edges, all between
+``x`` = 100 and 160 µm, with M4 at 66% and M6 at 64% over the whole strip. At 54.0 µm it routes with no
+overflow.
 
 Outline
 ^^^^^^^
@@ -973,7 +991,7 @@ The first synthesis fixed ``SLOTS`` and replaced the estimates above with these 
    * - ``lsu_bank`` size
      - 134.784 by 60.48 um
    * - ``lsu_req`` size
-     - 280.368 by 47.52 um
+     - 280.368 by 54.0 um
    * - outline (``W``, ``H``, ``Xn``, ``Hn``)
      - 287.568 by 253.632 um, notch 126.864 by 135.168 um
 
@@ -1013,16 +1031,17 @@ are listed in the models' own document, "Protocol models".
      - states
      - time
    * - message
-     - two lane entries, one set of two ways, the replay request queue, the fill and evict ports and a miss
-       handler that answers in any order and into any way, with each access reduced to a lookup
-     - 296,521
-     - 11 s
+     - two lane entries, four lines of one set of two ways, the replay request queue, the miss port's
+       request rules, the fill and evict ports and a miss handler that reads memory when it takes a request
+       and answers in any order and into any way, with each access reduced to a lookup
+     - 121,967
+     - 13 s
    * - pipeline
      - two ports, two banks, one slot and one lane entry per port, two lines of two rows in one set, cycle
        by cycle from slot entry through the release loop and cycles 3 to 6 to the outcome at edge 7, with
        the cancel window, freeze, serial replay and fill sequence
      - 5,328,766
-     - 121 s
+     - 135 s
 
 Times are with two verifier threads. The message model treats a message that a state does not expect as an
 error, and also checks that from every state all held entries can complete. The pipeline model checks that
@@ -1058,12 +1077,30 @@ specification.
    * - M3
      - A handler that reads memory for line B before it takes B's eviction returns B without the store that
        made it dirty.
-     - The data of a fill includes every eviction the handler accepted before the fill handshake.
+     - The data of a fill includes every eviction of its line that the handler accepted before it took the
+       request (with M5 and M6 below, the handler may read memory when it takes a request).
    * - M4
      - A request that enters slot 0 while a replay is driven on slot position 0 is captured before the
        replay's cycle 3, and the banks execute it in place of the replay.
      - The slot 0 mirror keeps the replay until its cycle 3, and ``slot_new[0]`` takes slot 0 back only in
        the cycle after the replay's release.
+   * - M5
+     - Line L is dirty, a fill of M replaces it and L waits in the evict buffer. A load of L misses and its
+       request leaves at once. A handler that reads L when it takes the request gets the old data, and the
+       fill brings it back clean.
+     - A request is held while the evict buffer holds one of its lines. A fill includes every eviction of
+       its line taken before the request.
+   * - M6
+     - Requests for L, M and L leave together, and the handler reads all three lines at once. The first
+       fill of L completes a store, the fill of M evicts L, and the second fill of L writes the old data.
+     - One request is outstanding at a time: the next is offered when the fill of the last one is done.
+   * - M7
+     - An older store misses on L, and a younger access that needs L and M misses on both. The store's fill
+       completes the store and L is dirty. The younger request still names L and M, and the handler reads the
+       old L. The fill of M evicts L, the handler takes the eviction, and the fill of L writes the old data.
+     - In the model every line shares one set. In the design an access's two lines lie in neighbouring
+       sets, so the fill of M cannot replace L, and a request keeps both lines. The model keeps requests for
+       one line each (its switch ``FAULT_REQUEST_NAMES_TWO_LINES`` off) to stand in for that.
 
 The pipeline model fails with a cancel window of 3 cycles and passes with 4, the bound derived in "Cancel
 window". The design keeps 6.

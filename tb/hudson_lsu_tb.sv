@@ -11,6 +11,11 @@ module hudson_lsu_tb;
   localparam int LATENCY_LIMIT = 11;
   localparam int WINDOW_CYCLES = 1000;
   localparam int WATCHDOG_CYCLES = 100000;
+  localparam int EVICT_HOLD_CYCLES = 200;
+  localparam int STREAM_LOADS = 2400;
+  localparam int STREAM_CYCLES = 2000;
+  localparam int FILL_RESULT_BOUND = 300;
+  localparam int OWED_GAP_CYCLES = 6;
   localparam realtime PCLK_PERIOD = 10.0;
 
   // a reset at the pin reaches the outputs through synchronizers, so outputs are judged from then on
@@ -106,11 +111,14 @@ module hudson_lsu_tb;
     logic [63:0] data;
     int          expect_latency;
     logic        measured;
+    int          bound;
   } request_t;
 
   typedef struct {
-    line_t      line;
-    logic [1:0] way;
+    line_t        line;
+    logic [1:0]   way;
+    logic         early;
+    logic [511:0] data;
   } fill_t;
 
   typedef enum int {CORE_RUN, CORE_GRACE, CORE_HELD, CORE_SWEEP} core_state_t;
@@ -143,6 +151,7 @@ module hudson_lsu_tb;
   logic idle_junk;
   int expect_latency [PORTS][logic [7:0]];
   logic measured [PORTS][logic [7:0]];
+  int latency_bound [PORTS][logic [7:0]];
   int max_latency;
   int measured_loads;
   longint last_result_edge [PORTS];
@@ -153,6 +162,16 @@ module hudson_lsu_tb;
   logic [54:0] miss_saved;
   longint misses_seen;
   longint misses_since_reset;
+  logic miss_previous;
+  logic miss_taken_previous;
+  line_t owed_lines [$];
+  logic owed_finishing;
+  logic [41:0] owed_request;
+  longint owed_done_edge;
+  longint owed_gap_shortest;
+  logic evict_clash_reported;
+  logic early_read;
+  logic reverse_lines;
 
   int evict_ready_percent;
   logic evict_waiting;
@@ -171,10 +190,12 @@ module hudson_lsu_tb;
   longint fill_accept_edge;
   longint fill_accept_evictions;
   logic fill_accept_evict_busy;
-  logic early_fill_offer;
   int fills_allowed;
   int fill_delay_max;
   int fill_delay_left;
+  int fill_lateness;
+  longint offered_at [line_t];
+  logic offered_evict_busy [line_t];
   longint fills_accepted;
   longint redundant_fills;
   int way_hint [line_t];
@@ -219,6 +240,7 @@ module hudson_lsu_tb;
       first_cycle_accepted[p] = 1'b0;
       expect_latency[p].delete();
       measured[p].delete();
+      latency_bound[p].delete();
     end
     accepted_total = 0;
     valid_percent = 100;
@@ -230,6 +252,16 @@ module hudson_lsu_tb;
     miss_waiting = 1'b0;
     misses_seen = 0;
     misses_since_reset = 0;
+    miss_previous = 1'b0;
+    miss_taken_previous = 1'b0;
+    owed_lines.delete();
+    owed_finishing = 1'b0;
+    owed_request = '0;
+    owed_done_edge = -1;
+    owed_gap_shortest = -1;
+    evict_clash_reported = 1'b0;
+    early_read = 1'b0;
+    reverse_lines = 1'b0;
     evict_ready_percent = 100;
     evict_waiting = 1'b0;
     evictions_seen = 0;
@@ -241,11 +273,13 @@ module hudson_lsu_tb;
     fills_allowed = -1;
     fill_delay_max = 0;
     fill_delay_left = 0;
+    fill_lateness = 0;
+    offered_at.delete();
+    offered_evict_busy.delete();
     fills_accepted = 0;
     redundant_fills = 0;
     fill_accept_evictions = 0;
     fill_accept_evict_busy = 1'b0;
-    early_fill_offer = 1'b0;
     clear_shadow();
     activity_edge = 0;
     apb_checking = 1'b0;
@@ -312,9 +346,13 @@ module hudson_lsu_tb;
     miss_waiting = 1'b0;
     evict_waiting = 1'b0;
     misses_since_reset = 0;
+    owed_lines.delete();
+    owed_finishing = 1'b0;
+    owed_done_edge = -1;
     for (int p = 0; p < PORTS; p++) begin
       expect_latency[p].delete();
       measured[p].delete();
+      latency_bound[p].delete();
     end
   endfunction
 
@@ -437,6 +475,31 @@ module hudson_lsu_tb;
           expect_latency[p].delete(id);
           measured[p].delete(id);
         end
+        if (latency_bound[p].exists(id)) begin
+          latency_bound[p].delete(id);
+        end
+      end
+    end
+  endfunction
+
+  // a load still outstanding past its bound fails once, and runs ahead of the results so that a load
+  // returning one cycle late fails here as well
+  function automatic void check_overdue();
+    logic [7:0] id;
+    logic [7:0] overdue [$];
+    for (int p = 0; p < PORTS; p++) begin
+      overdue.delete();
+      if (latency_bound[p].first(id)) begin
+        do begin
+          if (board.load_outstanding(p, id) && cycle + 1 - board.loads[p][id].accepted > latency_bound[p][id]) begin
+            fail($sformatf("load port %0d id %02h addr %010h has not returned %0d cycles after it was accepted",
+                           p, id, board.loads[p][id].address, latency_bound[p][id]));
+            overdue.push_back(id);
+          end
+        end while (latency_bound[p].next(id));
+      end
+      foreach (overdue[k]) begin
+        latency_bound[p].delete(overdue[k]);
       end
     end
   endfunction
@@ -465,20 +528,81 @@ module hudson_lsu_tb;
       expected_lines.delete(miss_addr);
     end
     miss_trace.push_back({miss_port, miss_addr});
-    for (int k = 0; k < 2; k++) begin
+    owed_lines.delete();
+    owed_request = {miss_port, miss_addr};
+    for (int n = 0; n < 2; n++) begin
+      int k;
+      k = reverse_lines ? 1 - n : n;
       if (miss_lines[k]) begin
         line = line_of(access.address) + line_t'(k);
         if (way_of(line) >= 0 && present_since.exists(line) && present_since[line] < access.accepted) begin
           fail($sformatf("replay request for line %09h, present since cycle %0d, before the access at %0d",
                          line, present_since[line], access.accepted));
         end
-        fill_queue.push_back('{line: line, way: choose_way(line)});
+        fill_queue.push_back(make_fill(line, choose_way(line), early_read));
+        owed_lines.push_back(line);
       end
+    end
+    if (fill_lateness > 0) begin
+      fill_delay_left = fill_lateness;
     end
     misses_seen++;
     misses_since_reset++;
     if (trace) begin
       $display("%0d miss port %0d id %02h addr %010h lines %b", cycle + 1, miss_port, miss_id, miss_addr, miss_lines);
+    end
+  endfunction
+
+  function automatic logic line_owed(line_t line);
+    foreach (owed_lines[k]) begin
+      if (owed_lines[k] == line) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // an early fill carries the line as it was when its request was taken
+  function automatic fill_t make_fill(line_t line, logic [1:0] way, logic early = 1'b0);
+    fill_t fill;
+    fill.line = line;
+    fill.way = way;
+    fill.early = early;
+    fill.data = early ? board.next_level.read_line(line) : '0;
+    return fill;
+  endfunction
+
+  // one request at a time, and none for a line that waits in the evict buffer
+  function automatic void check_miss_rules();
+    line_t line;
+    line = line_of(miss_addr);
+    if (evict_valid && (evict_addr == line || evict_addr == line + line_t'(1))) begin
+      if (!evict_clash_reported) begin
+        fail($sformatf("replay request port %0d addr %010h offered while line %09h waits in the evict buffer",
+                       miss_port, miss_addr, evict_addr));
+      end
+      evict_clash_reported = 1'b1;
+    end
+    if (miss_previous && !miss_taken_previous) begin
+      return;
+    end
+    evict_clash_reported = 1'b0;
+    if (owed_done_edge >= 0) begin
+      if (cycle - owed_done_edge < OWED_GAP_CYCLES) begin
+        fail($sformatf("replay request port %0d addr %010h offered at edge %0d, %0d cycles after the last fill of the request port %0d addr %010h was accepted",
+                       miss_port, miss_addr, cycle, cycle - owed_done_edge, owed_request[41:40], owed_request[39:0]));
+      end
+      if (owed_gap_shortest < 0 || cycle - owed_done_edge < owed_gap_shortest) begin
+        owed_gap_shortest = cycle - owed_done_edge;
+      end
+      owed_done_edge = -1;
+    end
+    if (owed_lines.size() > 0) begin
+      fail($sformatf("replay request port %0d addr %010h offered while %0d fills of the request port %0d addr %010h are owed",
+                     miss_port, miss_addr, owed_lines.size(), owed_request[41:40], owed_request[39:0]));
+    end else if (owed_finishing) begin
+      fail($sformatf("replay request port %0d addr %010h offered at edge %0d, before the block finished the last fill of the request port %0d addr %010h, taken at edge %0d",
+                     miss_port, miss_addr, cycle, owed_request[41:40], owed_request[39:0], fill_accept_edge));
     end
   endfunction
 
@@ -495,6 +619,11 @@ module hudson_lsu_tb;
     ready = ($urandom_range(99) < miss_ready_percent) && miss_take_limit != 0;
     miss_ready = ready;
     payload = {miss_addr, miss_size, miss_store, miss_id, miss_port, miss_lines};
+    if (miss_valid && !initial_reset && core_state == CORE_RUN) begin
+      check_miss_rules();
+    end
+    miss_previous = miss_valid;
+    miss_taken_previous = miss_valid && ready;
     if (miss_valid) begin
       activity_edge = cycle;
       if (miss_waiting && payload != miss_saved && core_state == CORE_RUN) begin
@@ -600,6 +729,16 @@ module hudson_lsu_tb;
       shadow_valid[set][fill_current.way] = 1'b1;
       fill_installed = 1'b1;
     end
+    foreach (owed_lines[k]) begin
+      if (owed_lines[k] == fill_current.line) begin
+        owed_lines.delete(k);
+        owed_finishing = (owed_lines.size() == 0);
+        if (owed_finishing) begin
+          owed_done_edge = cycle + 1;
+        end
+        break;
+      end
+    end
     fill_outstanding = 1'b1;
     fill_accept_edge = cycle + 1;
     fill_accept_evictions = evictions_seen;
@@ -612,34 +751,43 @@ module hudson_lsu_tb;
   endfunction
 
   // one fill at a time, and normally never one of a line whose eviction waits
-  // the data of a presented fill is read again every cycle, so it includes an eviction taken after the offer
+  // a late fill reads its data again every cycle, so it includes an eviction taken after the offer
   function automatic void drive_fills();
     logic evicted_since;
     evicted_since = evict_valid && (!fill_accept_evict_busy || evictions_seen > fill_accept_evictions);
     if (fill_outstanding && cycle > fill_accept_edge && ((fill_ready && !evict_valid) || evicted_since)) begin
       fill_outstanding = 1'b0;
+      owed_finishing = 1'b0;
       if (fill_installed) begin
         present_since[fill_current.line] = cycle;
       end
-      fill_delay_left = (fill_delay_max > 0) ? $urandom_range(fill_delay_max) : 0;
+      if (trace) begin
+        $display("%0d fill of line %09h finished", cycle, fill_current.line);
+      end
+      fill_delay_left = fill_lateness + ((fill_delay_max > 0) ? $urandom_range(fill_delay_max) : 0);
     end
     if (!fill_presenting && !fill_outstanding && fill_queue.size() > 0 && fills_allowed != 0
-        && core_state == CORE_RUN && (early_fill_offer || !(evict_valid && evict_addr == fill_queue[0].line))) begin
+        && core_state == CORE_RUN && !(evict_valid && evict_addr == fill_queue[0].line)) begin
       if (fill_delay_left > 0) begin
         fill_delay_left--;
       end else begin
         fill_current = fill_queue.pop_front();
+        if (!line_owed(fill_current.line)) begin
+          fail($sformatf("bench error: fill of line %09h answers no replay request", fill_current.line));
+        end
         fill_presenting = 1'b1;
         if (fills_allowed > 0) begin
           fills_allowed--;
         end
         fill_addr = fill_current.line;
         fill_way = fill_current.way;
+        offered_at[fill_current.line] = cycle + 1;
+        offered_evict_busy[fill_current.line] = evict_valid;
       end
     end
     fill_valid = fill_presenting;
     if (fill_presenting) begin
-      fill_data = board.next_level.read_line(fill_current.line);
+      fill_data = fill_current.early ? fill_current.data : board.next_level.read_line(fill_current.line);
     end else begin
       fill_addr = idle_junk ? 34'({$urandom(), $urandom()}) : '0;
       fill_way = idle_junk ? 2'($urandom()) : '0;
@@ -704,6 +852,9 @@ module hudson_lsu_tb;
         if (!current[p].store) begin
           expect_latency[p][current_id[p]] = current[p].expect_latency;
           measured[p][current_id[p]] = current[p].measured;
+          if (current[p].bound > 0) begin
+            latency_bound[p][current_id[p]] = current[p].bound;
+          end
         end else begin
           stored_lines[line_of(current[p].address)] = 1'b1;
           stored_lines[line_of(last_byte(current[p].address, current[p].size))] = 1'b1;
@@ -732,6 +883,7 @@ module hudson_lsu_tb;
   always @(negedge clk) begin
     if (started) begin
       track_core_reset();
+      check_overdue();
       watch_results();
       serve_misses();
       serve_evictions();
@@ -844,7 +996,8 @@ module hudson_lsu_tb;
 
   // requests
   task automatic issue(input int port, input address_t address, input logic [1:0] size, input logic store,
-                       input logic [63:0] data = 64'd0, input int latency = 0, input logic measure = 1'b0);
+                       input logic [63:0] data = 64'd0, input int latency = 0, input logic measure = 1'b0,
+                       input int bound = 0);
     request_t request;
     request.address = address;
     request.size = size;
@@ -852,6 +1005,7 @@ module hudson_lsu_tb;
     request.data = data;
     request.expect_latency = latency;
     request.measured = measure;
+    request.bound = bound;
     port_queue[port].push_back(request);
   endtask
 
@@ -942,9 +1096,9 @@ module hudson_lsu_tb;
 
   task automatic issue_at(input longint target, input int port, input address_t address, input logic [1:0] size,
                           input logic store, input logic [63:0] data = 64'd0, input int latency = 0,
-                          input logic measure = 1'b0);
+                          input logic measure = 1'b0, input int bound = 0);
     before_edge(target);
-    issue(port, address, size, store, data, latency, measure);
+    issue(port, address, size, store, data, latency, measure, bound);
   endtask
 
   task automatic check_edge(input int port, input longint target);
@@ -1221,6 +1375,7 @@ module hudson_lsu_tb;
       request.data = random64();
       request.expect_latency = 0;
       request.measured = 1'b0;
+      request.bound = 0;
       port_queue[p].push_front(request);
     end
   endtask
@@ -1286,8 +1441,10 @@ module hudson_lsu_tb;
     drain();
   endtask
 
+  // even seeds run with a handler that reads each line as it takes the request
   task automatic test_random();
     startup();
+    early_read = (seed % 2 == 0);
     case (seed % 4)
       0: run_random(1600, 40, 6, 3, 30);
       1: run_random(1600, 60, 3, 2, 60);
@@ -1481,6 +1638,7 @@ module hudson_lsu_tb;
     line_t second;
     logic [63:0] data;
     longint start_evictions;
+    longint fills_before;
     startup();
 
     for (int p = 0; p < PORTS; p++) begin
@@ -1532,27 +1690,27 @@ module hudson_lsu_tb;
       end
     end
 
-    // a line missed twice gets two fills: the second must leave the line and the dirty line beside it alone
+    // a line missed twice is asked for twice, and the second fill is held back while the line is stored to:
+    // it names the way of the dirty line beside it, and must leave both lines alone
     first = {27'h320_0000, 7'd77};
     second = {27'h320_0001, 7'd77};
     load_line(second, 1);
     drain();
     issue(0, {second, 6'd16}, 2'd3, 1'b1, random64());
     drain();
-    fills_allowed = 0;
     way_hint[first] = 0;
+    fills_before = fills_accepted;
     issue(0, {first, 6'd0}, 2'd3, 1'b0);
     issue(1, {first, 6'd40}, 2'd3, 1'b0);
-    wait_fills_queued(2);
-    fill_queue[1].way = 2'd1;
-    fills_allowed = 1;
-    settle();
+    wait_fills_accepted(fills_before + 1);
+    fills_allowed = 0;
+    wait_fills_queued(1);
+    fill_queue[0].way = 2'd1;
     issue(2, {first, 6'd44}, 2'd2, 1'b1, random64());
     issue(3, {first, 6'd3}, 2'd0, 1'b1, random64());
     settle();
-    fills_allowed = 1;
-    drain();
     fills_allowed = -1;
+    drain();
     issue(0, {first, 6'd40}, 2'd3, 1'b0);
     issue(1, {second, 6'd16}, 2'd3, 1'b0);
     issue(2, {first, 6'd0}, 2'd3, 1'b0);
@@ -1635,8 +1793,9 @@ module hudson_lsu_tb;
     end
   endtask
 
-  // loads miss while the miss port is held, their lines are filled unasked and the ports are kept busy,
-  // and each replay request must still come once, in load order
+  // loads miss while the miss port is held, one request is then taken and its fill completes every held load
+  // of that line, the port is held again while the ports are kept busy, and each replay request must still
+  // come once, in load order
   // four misses are repeated eight times from each port, and each port releases an odd number of accesses
   // a round, so the last miss of a round lands in every lane entry of every port
   task automatic miss_order_probes();
@@ -1649,6 +1808,7 @@ module hudson_lsu_tb;
     int count;
     int rotation;
     int group;
+    int waited;
     hit_line = {27'h340_0000, 7'd90};
     load_line(hit_line, 0);
     drain();
@@ -1657,6 +1817,7 @@ module hudson_lsu_tb;
       rotation = (round < 8) ? 0 : (round - 8) / 8;
       for (int g = 0; g < 3; g++) begin
         lines[g] = {27'h341_0000 + 27'(round * 4 + g), 7'(91 + round % 16)};
+        way_hint[lines[g]] = g;
       end
       order.delete();
       ports.delete();
@@ -1679,15 +1840,19 @@ module hudson_lsu_tb;
         check_edge(ports[k], origin + (rotation + k) / PORTS + ((k + PORTS < count) ? 1 : 0));
       end
       cycles(30);
-      for (int g = 0; g <= group; g++) begin
-        fill_queue.push_back('{line: lines[g], way: 2'(g)});
+      miss_take_limit = 1;
+      miss_ready_percent = 100;
+      waited = 0;
+      while (miss_take_limit != 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
       end
       wait_fills_done();
       for (int k = 0; k < 12 * PORTS; k++) begin
         issue(k % PORTS, {hit_line, 6'(8 * (k / PORTS % 8))}, 2'd3, 1'b0);
       end
       cycles(80);
-      miss_ready_percent = 100;
+      miss_take_limit = -1;
       drain();
       if (miss_trace.size() != order.size()) begin
         fail($sformatf("%0d misses behind a held miss port gave %0d replay requests", order.size(), miss_trace.size()));
@@ -1714,31 +1879,50 @@ module hudson_lsu_tb;
     end
   endtask
 
-  // a fill that replaces a line waits until every access that the line's fill completed is replayed
+  // three accesses to a line and one to a rival line of the same set miss in one cycle, stores in the first
+  // round and loads in the second, and the handler puts both lines in way 3: the access at the head, which
+  // the first fill completed, must be replayed before the rival's fill replaces the line, while the others
+  // may miss again
+  // the handler reads early, so a later request for the line must not be offered before the dirty line's
+  // eviction is taken
   task automatic replay_before_fill_probe(input int round);
     line_t line;
     line_t rival;
-    longint start_misses;
+    logic [41:0] head;
+    int repeated;
     line = {27'h350_0000 + 27'(round), 7'(100 + round)};
     rival = {27'h351_0000 + 27'(round), 7'(100 + round)};
-    fills_allowed = 0;
+    way_hint[line] = 3;
+    way_hint[rival] = 3;
+    early_read = 1'b1;
+    miss_trace.delete();
     for (int p = 0; p < PORTS; p++) begin
-      issue(p, {line, 6'(16 * p + 4)}, 2'd3, p == round, random64());
+      issue(p, {(p == 1) ? rival : line, 6'(16 * p + 4)}, 2'd3, round == 0, random64());
     end
-    wait_fills_queued(PORTS);
-    fill_queue.delete();
-    fill_queue.push_back('{line: line, way: 2'd3});
-    fill_queue.push_back('{line: rival, way: 2'd3});
-    start_misses = misses_seen;
-    fills_allowed = -1;
     drain();
-    if (misses_seen != start_misses) begin
-      fail($sformatf("accesses completed by the fill of line %09h missed %0d more times", line,
-                     misses_seen - start_misses));
+    early_read = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      issue(p, {line, 6'(16 * p + 4)}, 2'd3, 1'b0);
     end
-    if (way_of(rival) != 3 || way_of(line) >= 0) begin
-      fail($sformatf("line %09h did not replace line %09h in way 3", rival, line));
+    drain();
+    if (miss_trace.size() == 0 || line_of(miss_trace[0][39:0]) != line) begin
+      fail($sformatf("replay before fill round %0d: the first replay request does not name line %09h", round, line));
+      return;
     end
+    head = miss_trace[0];
+    repeated = 0;
+    for (int k = 1; k < miss_trace.size(); k++) begin
+      if (miss_trace[k] == head) begin
+        fail($sformatf("the access port %0d addr %010h, completed by the fill of line %09h, missed again",
+                       head[41:40], head[39:0], line));
+      end
+      repeated += (line_of(miss_trace[k][39:0]) == line && miss_trace[k][41:40] != 2'd1) ? 1 : 0;
+    end
+    if (way_of(rival) != 3 && way_of(line) != 3) begin
+      fail($sformatf("line %09h or line %09h should be in way 3", rival, line));
+    end
+    $display("replay before fill round %0d: %0d replay requests, %0d of them for line %09h after the head",
+             round, miss_trace.size(), repeated, line);
   endtask
 
   task automatic wait_fills_queued(input int count);
@@ -1748,7 +1932,20 @@ module hudson_lsu_tb;
       @(posedge clk);
       waited++;
       if (waited > 2000) begin
-        fail($sformatf("expected %0d replay requests, %0d came", count, fill_queue.size()));
+        fail($sformatf("expected %0d lines asked for, %0d came", count, fill_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_fills_accepted(input longint count);
+    int waited;
+    waited = 0;
+    while (fills_accepted < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("expected %0d fills taken, %0d were", count, fills_accepted));
         return;
       end
     end
@@ -1767,72 +1964,82 @@ module hudson_lsu_tb;
   endtask
 
   // a split load misses both lines and a younger load of its first line follows one edge later, and the
-  // handler sends the two fills far apart, in either order
+  // handler answers every request far apart, a request for both lines in either order
   task automatic fill_order_probes();
     address_t base;
     address_t younger;
-    line_t first;
-    line_t lines [2];
+    address_t split;
     logic [41:0] expected [$];
+    logic [41:0] before_second [$];
     logic [7:0] older_id;
     logic [7:0] younger_id;
     longint origin;
+    longint fills_before;
     int delay;
     for (int round = 0; round < 8; round++) begin
       base = 40'h00_0000_1000 + 40'(round) * 40'h10_0000;
-      first = line_of(base);
+      split = base + 40'h3C;
       younger = (round < 4) ? base + 40'h30 : base;
-      lines[0] = (round % 2 == 0) ? first : first + line_t'(1);
-      lines[1] = (round % 2 == 0) ? first + line_t'(1) : first;
       delay = (round / 2 % 2 == 0) ? 400 : 60;
-      way_hint[first] = round % WAYS;
-      way_hint[first + line_t'(1)] = (round + 1) % WAYS;
+      way_hint[line_of(base)] = round % WAYS;
+      way_hint[line_of(base) + line_t'(1)] = (round + 1) % WAYS;
 
       // on the older load's row the younger is also cancelled, but its own lookup misses all the same
       expected.delete();
-      expected.push_back({2'd1, base + 40'h3C});
+      expected.push_back({2'd1, split});
       expected.push_back({2'd0, younger});
-      expected_lines[base + 40'h3C] = 2'b11;
+      expected_lines[split] = 2'b11;
       expected_lines[younger] = 2'b01;
+      before_second.delete();
+      before_second.push_back(expected[0]);
 
       miss_trace.delete();
-      fills_allowed = 0;
+      reverse_lines = (round % 2 == 1);
+      fill_lateness = delay;
+      fills_before = fills_accepted;
       origin = cycle + 4;
-      issue_at(origin, 1, base + 40'h3C, 2'd3, 1'b0);
+      issue_at(origin, 1, split, 2'd3, 1'b0);
       issue_at(origin + 1, 0, younger, 2'd3, 1'b0);
       wait_ports_idle();
       check_edge(1, origin);
       check_edge(0, origin + 1);
       older_id = current_id[1];
       younger_id = current_id[0];
-      wait_fills_queued(expected.size() + 1);
-      cycles(20);
-      check_miss_trace(expected, $sformatf("fill order round %0d", round));
 
-      fill_queue.delete();
-      fill_queue.push_back('{line: lines[0], way: 2'(way_hint[lines[0]])});
-      fills_allowed = -1;
-      wait_fills_done();
-      fills_allowed = 0;
-      cycles(delay);
+      wait_fills_accepted(fills_before + 1);
+      wait_fills_idle();
+      cycles(delay / 2);
       if (!board.load_outstanding(1, older_id) || !board.load_outstanding(0, younger_id)) begin
-        fail($sformatf("fill order round %0d: a load completed with line %09h still missing (older %0s, younger %0s)",
-                       round, lines[1], board.load_outstanding(1, older_id) ? "waiting" : "done",
+        fail($sformatf("fill order round %0d: a load completed with one line of %010h still missing (older %0s, younger %0s)",
+                       round, split, board.load_outstanding(1, older_id) ? "waiting" : "done",
                        board.load_outstanding(0, younger_id) ? "waiting" : "done"));
       end
-      if (fill_queue.size() != 0 || miss_trace.size() != expected.size()) begin
-        fail($sformatf("fill order round %0d: %0d replay requests while line %09h was withheld", round,
-                       miss_trace.size() - expected.size(), lines[1]));
-      end
+      check_miss_trace(before_second, $sformatf("fill order round %0d between the split load's fills", round));
 
-      fill_queue.push_back('{line: lines[1], way: 2'(way_hint[lines[1]])});
-      fills_allowed = -1;
       drain();
-      check_miss_trace(expected, $sformatf("fill order round %0d after both fills", round));
+      fill_lateness = 0;
+      reverse_lines = 1'b0;
+      check_miss_trace(expected, $sformatf("fill order round %0d after its fills", round));
       for (int k = 0; k < expected.size(); k++) begin
         if (expected_lines.exists(expected[k][39:0])) begin
+          fail($sformatf("fill order round %0d: the requests for %010h left lines %b unnamed", round,
+                         expected[k][39:0], expected_lines[expected[k][39:0]]));
           expected_lines.delete(expected[k][39:0]);
         end
+      end
+    end
+  endtask
+
+  // the fill in progress is finished and no other is offered
+  task automatic wait_fills_idle();
+    int waited;
+    waited = 0;
+    while (fill_presenting || fill_outstanding) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("the fill did not finish");
+        return;
       end
     end
   endtask
@@ -1920,37 +2127,34 @@ module hudson_lsu_tb;
     end
   endtask
 
-  // fills against in-flight stores
+  // the second request for a line is answered late, into a stream of stores: the fill names the way of the
+  // stored line (even rounds, stores to another line of the set) or another way (odd rounds, stores to the
+  // line itself), and must change nothing
   task automatic test_fill_race();
     line_t target;
     line_t other;
-    line_t third;
-    fill_t late;
+    longint fills_before;
     int store_port;
     startup();
+    second_fill_probes();
     for (int round = 0; round < 8; round++) begin
       target = {27'h400_0000 + 27'(round), 7'(20 + round)};
       other = {27'h401_0000 + 27'(round), 7'(20 + round)};
-      third = {27'h402_0000 + 27'(round), 7'(20 + round)};
       store_port = round % PORTS;
       load_line(target, 0);
       drain();
 
-      fills_allowed = 0;
       way_hint[other] = 1;
+      fills_before = fills_accepted;
       issue(0, {other, 6'd0}, 2'd3, 1'b0);
       issue(1, {other, 6'd32}, 2'd3, 1'b0);
-      wait_fills_queued(2);
-      late = fill_queue.pop_back();
-      fills_allowed = -1;
-      drain();
+      wait_fills_accepted(fills_before + 1);
+      fills_allowed = 0;
+      wait_fills_queued(1);
+      fill_queue[0].way = (round % 2 == 0) ? 2'd0 : 2'(round % 4);
+      settle();
 
       if (round % 2 == 0) begin
-        // the late fill now misses its line and replaces the stored one
-        way_hint[third] = 1;
-        issue(2, {third, 6'd0}, 2'd3, 1'b0);
-        drain();
-        late.way = 2'd0;
         for (int k = 0; k < 20; k++) begin
           issue(store_port, {target, 6'(8 * (k % 8))}, 2'd3, 1'b1, random64());
           if (k % 5 == 4) begin
@@ -1958,8 +2162,6 @@ module hudson_lsu_tb;
           end
         end
       end else begin
-        // the late fill repeats a present line while that line is stored to
-        late.way = 2'(round % 4);
         for (int k = 0; k < 20; k++) begin
           issue(store_port, {other, 6'(8 * (k % 8))}, 2'd3, 1'b1, random64());
           if (k % 5 == 4) begin
@@ -1968,7 +2170,7 @@ module hudson_lsu_tb;
         end
       end
       cycles(2 + round);
-      fill_queue.push_front(late);
+      fills_allowed = -1;
       drain();
       for (int k = 0; k < 8; k++) begin
         issue(k % PORTS, {target, 6'(8 * k)}, 2'd3, 1'b0);
@@ -1976,7 +2178,139 @@ module hudson_lsu_tb;
       end
       drain();
     end
+    hit_stream_probe();
     final_check();
+  endtask
+
+  // in one cycle port 0 loads line A, port 1 loads line B of the same set and port 2 stores to line A, and the
+  // handler reads each line when it takes the request and puts both lines in way 0, so line A is asked for
+  // again after B has replaced it
+  // the later rounds evict the dirty line A of the round before, the last with evictions held back
+  task automatic second_fill_probes();
+    address_t first;
+    address_t second;
+    longint origin;
+    int asked;
+    early_read = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      miss_trace.delete();
+      first = 40'(round) * 40'h4000;
+      second = first + 40'h2000;
+      way_hint[line_of(first)] = 0;
+      way_hint[line_of(second)] = 0;
+      evict_ready_percent = (round == 2) ? 5 : 100;
+      origin = cycle + 4;
+      issue_at(origin, 0, first, 2'd3, 1'b0);
+      issue(1, second + 40'h10, 2'd3, 1'b0);
+      issue(2, first + 40'h20, 2'd3, 1'b1, random64());
+      if (round == 1) begin
+        issue_at(origin + 1, 3, first + 40'h20, 2'd3, 1'b0);
+      end
+      wait_ports_idle();
+      for (int p = 0; p < 3; p++) begin
+        check_edge(p, origin);
+      end
+      drain();
+      evict_ready_percent = 100;
+      issue(3, first + 40'h20, 2'd3, 1'b0);
+      issue(0, first + 40'h1C, 2'd3, 1'b0);
+      drain();
+      asked = 0;
+      foreach (miss_trace[k]) begin
+        asked += (line_of(miss_trace[k][39:0]) == line_of(first)) ? 1 : 0;
+      end
+      if (asked < 2) begin
+        fail($sformatf("second fill round %0d: line %09h was asked for %0d times, the load and the store both missed",
+                       round, line_of(first), asked));
+      end
+    end
+    early_read = 1'b0;
+  endtask
+
+  // ports 1 to 3 offer loads that hit in every cycle while port 0 misses now and then, and each of port 0's
+  // fills is offered with the evict buffer free
+  task automatic hit_stream_probe();
+    line_t streamed [PORTS];
+    line_t missed;
+    longint start;
+    longint duration;
+    longint offered;
+    longint waited;
+    logic [7:0] id;
+    int latency;
+    int longest;
+    for (int p = 1; p < PORTS; p++) begin
+      streamed[p] = {27'h430_0000, 7'(p)};
+      load_line(streamed[p], 0, p);
+    end
+    drain();
+    early_read = 1'b1;
+    for (int p = 1; p < PORTS; p++) begin
+      for (int k = 0; k < STREAM_LOADS; k++) begin
+        issue(p, {streamed[p], 6'(16 * ((k + p) % 4) + 8 * (k / 4 % 2))}, 2'd3, 1'b0);
+      end
+    end
+    start = cycle;
+    longest = 0;
+    for (int n = 0; n < 6; n++) begin
+      cycles(150);
+      missed = {27'h431_0000 + 27'(n), 7'(10 + n)};
+      way_hint[missed] = 2'(n);
+      fill_lateness = (n % 2 == 1) ? 100 : 0;
+      offered_at.delete(missed);
+      issue(0, {missed, 6'(8 * n)}, 2'd3, 1'b0);
+      waited = 0;
+      while ((presenting[0] || port_queue[0].size() > 0) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (presenting[0]) begin
+        fail($sformatf("hit stream: the load of line %09h was not accepted", missed));
+        break;
+      end
+      id = current_id[0];
+      while (!offered_at.exists(missed) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!offered_at.exists(missed)) begin
+        fail($sformatf("hit stream: no fill of line %09h was offered", missed));
+        break;
+      end
+      offered = offered_at[missed];
+      if (offered_evict_busy[missed]) begin
+        fail($sformatf("hit stream: the fill of line %09h was offered while an eviction waited", missed));
+      end
+      if (board.load_outstanding(0, id)) begin
+        latency_bound[0][id] = int'(offered - board.loads[0][id].accepted) + FILL_RESULT_BOUND;
+      end
+      while (latency_bound[0].exists(id)) begin
+        @(posedge clk);
+      end
+      fill_lateness = 0;
+      if (board.load_outstanding(0, id)) begin
+        $display("hit stream: the load of line %09h was accepted at edge %0d and its fill offered at edge %0d",
+                 missed, board.loads[0][id].accepted, offered);
+        break;
+      end
+      latency = int'(last_result_edge[0] - offered);
+      longest = (latency > longest) ? latency : longest;
+      for (int p = 1; p < PORTS; p++) begin
+        if (port_queue[p].size() == 0) begin
+          fail($sformatf("hit stream: port %0d ran out of loads before the load of line %09h returned", p, missed));
+        end
+      end
+    end
+    fill_lateness = 0;
+    wait_ports_idle(20000);
+    duration = cycle - start;
+    if (duration < STREAM_CYCLES) begin
+      fail($sformatf("hit stream lasted %0d cycles, at least %0d were meant", duration, STREAM_CYCLES));
+    end
+    drain();
+    early_read = 1'b0;
+    $display("hit stream: %0d cycles, port 0 loads returned at most %0d cycles after their fill was offered",
+             duration, longest);
   endtask
 
   // stores into clean lines, then evictions
@@ -2054,11 +2388,13 @@ module hudson_lsu_tb;
     drain();
 
     dirty_sweep();
-    evict_refill_probes();
+    evict_before_miss_probes();
 
     evict_ready_percent = 30;
     fill_delay_max = 6;
+    early_read = 1'b1;
     run_random(500, 70, 7, 2, 10);
+    early_read = 1'b0;
     evict_ready_percent = 100;
     final_check();
   endtask
@@ -2129,86 +2465,197 @@ module hudson_lsu_tb;
     check_memory();
   endtask
 
-  // a dirty line is evicted with evict_ready held low, a load then misses on it, and the handler offers the
-  // line's fill before it takes the eviction
-  task automatic evict_refill_probes();
+  // a dirty line waits in the evict buffer while a load misses on it, and no request for the load may leave
+  // before the eviction, because the handler reads the line as it takes the request
+  // the fourth round's load starts on the line before, so the waiting line is its second, and in the last
+  // round the eviction comes from the first fill of a request for two lines, whose second fill is then
+  // offered and must wait for the eviction
+  task automatic evict_before_miss_probes();
     line_t dirty;
     line_t other;
+    address_t split;
     address_t reader;
     logic [7:0] reader_id;
     int reader_port;
     int waited;
-    for (int round = 0; round < 4; round++) begin
+    logic held;
+    early_read = 1'b1;
+    for (int round = 0; round < 5; round++) begin
       dirty = {27'h520_0000 + 27'(round), 7'(70 + round)};
       other = {27'h521_0000 + 27'(round), 7'(70 + round)};
-      reader = {dirty, 6'(8 * round + 4 + 6 * (round % 2))};
+      split = {other - line_t'(1), 6'd60};
       reader_port = (round + 3) % PORTS;
-      load_line(dirty, round);
+      held = (round == 4);
+      load_line(dirty, round % WAYS);
+      if (round == 3) begin
+        load_line(dirty - line_t'(1), 0, 1);
+      end
       drain();
-      issue(round % PORTS, {dirty, 6'(8 * round)}, 2'd3, 1'b1, random64());
+      issue(round % PORTS, {dirty, 6'(round == 3 ? 0 : 8 * round)}, 2'd3, 1'b1, random64());
       issue((round + 1) % PORTS, {dirty, 6'(8 * round + 13)}, 2'd1, 1'b1, random64());
       drain();
 
       evict_ready_percent = 0;
-      early_fill_offer = 1'b1;
-      way_hint[other] = round;
+      way_hint[other] = round % WAYS;
       way_hint[dirty] = (round + 1) % WAYS;
-      issue((round + 2) % PORTS, {other, 6'd0}, 2'd3, 1'b0);
+      if (held) begin
+        way_hint[other - line_t'(1)] = 1;
+        expected_lines[split] = 2'b11;
+        reverse_lines = 1'b1;
+        issue((round + 2) % PORTS, split, 2'd3, 1'b0);
+      end else begin
+        issue((round + 2) % PORTS, {other, 6'd0}, 2'd3, 1'b0);
+      end
       waited = 0;
       while (!evict_valid && waited < 2000) begin
         @(posedge clk);
         waited++;
       end
       if (!evict_valid || evict_addr != dirty) begin
-        fail($sformatf("evict refill round %0d: the fill of line %09h did not offer line %09h for eviction",
+        fail($sformatf("evict before miss round %0d: the fill of line %09h did not offer line %09h for eviction",
                        round, other, dirty));
       end
 
-      expected_lines[reader] = 2'b01;
-      issue(reader_port, reader, 2'd3, 1'b0);
-      wait_ports_idle();
-      reader_id = current_id[reader_port];
-      waited = 0;
-      while (!(fill_presenting && fill_current.line == dirty) && waited < 2000) begin
-        @(posedge clk);
-        waited++;
+      if (round == 3) begin
+        reader = {dirty - line_t'(1), 6'd60};
+        expected_lines[reader] = 2'b10;
+      end else begin
+        reader = {dirty, 6'(8 * round + 4 + 6 * (round % 2))};
+        expected_lines[reader] = 2'b01;
       end
-      if (!fill_presenting) begin
-        fail($sformatf("evict refill round %0d: no fill of line %09h was offered", round, dirty));
+      miss_trace.delete();
+      if (held) begin
+        waited = 0;
+        while (!(fill_presenting && fill_current.line == other - line_t'(1)) && waited < 100) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (!fill_presenting) begin
+          fail($sformatf("evict before miss round %0d: no fill of line %09h was offered", round, other - line_t'(1)));
+        end
+      end else begin
+        issue(reader_port, reader, 2'd3, 1'b0);
+        wait_ports_idle();
+        reader_id = current_id[reader_port];
       end
-      repeat (12) begin
+      repeat (EVICT_HOLD_CYCLES) begin
         @(negedge clk);
         if (fill_ready || !evict_valid) begin
-          fail($sformatf("evict refill round %0d: fill_ready %b evict_valid %b while the eviction is held",
+          fail($sformatf("evict before miss round %0d: fill_ready %b evict_valid %b while the eviction is held",
                          round, fill_ready, evict_valid));
+          break;
         end
       end
-      if (!board.load_outstanding(reader_port, reader_id)) begin
-        fail($sformatf("evict refill round %0d: the load of %010h completed before line %09h was filled",
+      if (miss_trace.size() != 0) begin
+        fail($sformatf("evict before miss round %0d: %0d replay requests taken while line %09h waited for eviction",
+                       round, miss_trace.size(), dirty));
+      end
+      if (!held && !board.load_outstanding(reader_port, reader_id)) begin
+        fail($sformatf("evict before miss round %0d: the load of %010h completed before line %09h was filled",
                        round, reader, dirty));
       end
 
       evict_ready_percent = 100;
       drain();
-      early_fill_offer = 1'b0;
+      reverse_lines = 1'b0;
+      if (held) begin
+        if (expected_lines.exists(split)) begin
+          fail($sformatf("evict before miss round %0d: the load of %010h gave no replay request", round, split));
+          expected_lines.delete(split);
+        end
+        issue(reader_port, reader, 2'd3, 1'b0);
+        drain();
+      end
       if (expected_lines.exists(reader)) begin
-        fail($sformatf("evict refill round %0d: the load of %010h gave no replay request", round, reader));
+        fail($sformatf("evict before miss round %0d: the load of %010h gave no replay request", round, reader));
         expected_lines.delete(reader);
       end
       if (way_of(dirty) != (round + 1) % WAYS) begin
-        fail($sformatf("evict refill round %0d: line %09h was not filled again", round, dirty));
+        fail($sformatf("evict before miss round %0d: line %09h was not filled again", round, dirty));
       end
     end
+    early_read = 1'b0;
     check_memory();
   endtask
 
   task automatic test_clash();
     startup();
+    late_fill_probes();
     latency_probes();
     window_probes();
     replay_slot_probes();
     run_random(300, 50, 2, 1, 70);
     final_check();
+  endtask
+
+  // a store and a load that clash falsely (address bits 11:4 equal) both miss, the handler answers every
+  // request late, and sends the second line first where a request names both, and a load of the store's
+  // bytes follows on port 2
+  // bound: each of at most six fills waits its lateness, and taking it, writing it and replaying the held
+  // accesses take under 100 cycles more
+  task automatic late_fill_probes();
+    address_t base;
+    address_t older;
+    address_t younger;
+    logic older_store;
+    logic same_edge;
+    int lateness;
+    int bound;
+    longint origin;
+    early_read = 1'b1;
+    reverse_lines = 1'b1;
+    for (int form = 0; form < 6; form++) begin
+      base = 40'(form) * 40'h2_0000;
+      older = base;
+      younger = base + 40'h1000;
+      older_store = 1'b1;
+      same_edge = 1'b0;
+      lateness = 150;
+      case (form)
+        0: begin
+          same_edge = 1'b1;
+          lateness = 0;
+        end
+        2: begin
+          older = base + 40'h38;
+          younger = base + 40'h103C;
+        end
+        3: begin
+          older = base + 40'h3C;
+          younger = base + 40'h103C;
+          lateness = 60;
+        end
+        4: begin
+          older = base + 40'h1000;
+          younger = base;
+          older_store = 1'b0;
+        end
+        5: begin
+          older = base + 40'h103C;
+          younger = base + 40'h38;
+          older_store = 1'b0;
+          same_edge = 1'b1;
+        end
+        default: ;
+      endcase
+      bound = 6 * (lateness + 100);
+      fill_lateness = lateness;
+      origin = cycle + 4;
+      issue_at(origin, 0, older, 2'd3, older_store, random64(), 0, 1'b0, older_store ? 0 : bound);
+      if (!same_edge) begin
+        before_edge(origin + 1);
+      end
+      issue(1, younger, 2'd3, !older_store, random64(), 0, 1'b0, older_store ? bound : 0);
+      issue_at(origin + 2, 2, older_store ? older : younger, 2'd3, 1'b0, 64'd0, 0, 1'b0, bound);
+      wait_ports_idle();
+      check_edge(0, origin);
+      check_edge(1, same_edge ? origin : origin + 1);
+      check_edge(2, origin + 2);
+      drain();
+    end
+    fill_lateness = 0;
+    reverse_lines = 1'b0;
+    early_read = 1'b0;
   endtask
 
   // younger accesses up to six cycles behind a split store that misses on its second line, directly or
@@ -2397,6 +2844,9 @@ module hudson_lsu_tb;
     end
     $display("%0d cycles, %0d accesses, %0d loads returned, %0d replay requests, %0d fills (%0d of present lines), %0d evictions",
              cycle, accepted_total, board.load_results, misses_seen, fills_accepted, redundant_fills, evictions_seen);
+    if (owed_gap_shortest >= 0) begin
+      $display("replay requests rose at least %0d cycles after the last fill they waited for", owed_gap_shortest);
+    end
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE load_latency_cycles %0d", max_latency);
     if (rate_measured) begin
