@@ -764,7 +764,10 @@ module hudson_lsu_tb;
       if (trace) begin
         $display("%0d fill of line %09h finished", cycle, fill_current.line);
       end
-      fill_delay_left = fill_lateness + ((fill_delay_max > 0) ? $urandom_range(fill_delay_max) : 0);
+      fill_delay_left = fill_lateness;
+      if (fill_delay_max > 0) begin
+        fill_delay_left += $urandom_range(fill_delay_max);
+      end
     end
     if (!fill_presenting && !fill_outstanding && fill_queue.size() > 0 && fills_allowed != 0
         && core_state == CORE_RUN && !(evict_valid && evict_addr == fill_queue[0].line)) begin
@@ -788,10 +791,16 @@ module hudson_lsu_tb;
     fill_valid = fill_presenting;
     if (fill_presenting) begin
       fill_data = fill_current.early ? fill_current.data : board.next_level.read_line(fill_current.line);
+    end else if (idle_junk) begin
+      // Random calls are kept out of ?: arms because Verilator may draw them whatever
+      // the condition, differently with and without coverage, which shifts the run.
+      fill_addr = 34'({$urandom(), $urandom()});
+      fill_way = 2'($urandom());
+      fill_data = {16{$urandom()}};
     end else begin
-      fill_addr = idle_junk ? 34'({$urandom(), $urandom()}) : '0;
-      fill_way = idle_junk ? 2'($urandom()) : '0;
-      fill_data = idle_junk ? {16{$urandom()}} : '0;
+      fill_addr = '0;
+      fill_way = '0;
+      fill_data = '0;
     end
     if (fill_presenting && fill_ready) begin
       activity_edge = cycle;
@@ -826,14 +835,23 @@ module hudson_lsu_tb;
         req_addr[40*p +: 40] = current[p].address;
         req_size[2*p +: 2] = current[p].size;
         req_store[p] = current[p].store;
-        req_wdata[64*p +: 64] = current[p].store ? current[p].data : (idle_junk ? random64() : 64'd0);
+        req_wdata[64*p +: 64] = current[p].store ? current[p].data : 64'd0;
+        if (!current[p].store && idle_junk) begin
+          req_wdata[64*p +: 64] = random64();
+        end
         req_id[8*p +: 8] = current_id[p];
+      end else if (idle_junk) begin
+        req_addr[40*p +: 40] = 40'(random64());
+        req_size[2*p +: 2] = 2'($urandom());
+        req_store[p] = 1'($urandom());
+        req_wdata[64*p +: 64] = random64();
+        req_id[8*p +: 8] = 8'($urandom());
       end else begin
-        req_addr[40*p +: 40] = idle_junk ? 40'(random64()) : 40'd0;
-        req_size[2*p +: 2] = idle_junk ? 2'($urandom()) : 2'd0;
-        req_store[p] = idle_junk ? 1'($urandom()) : 1'b0;
-        req_wdata[64*p +: 64] = idle_junk ? random64() : 64'd0;
-        req_id[8*p +: 8] = idle_junk ? 8'($urandom()) : 8'd0;
+        req_addr[40*p +: 40] = 40'd0;
+        req_size[2*p +: 2] = 2'd0;
+        req_store[p] = 1'b0;
+        req_wdata[64*p +: 64] = 64'd0;
+        req_id[8*p +: 8] = 8'd0;
       end
       if (presenting[p] && req_ready[p]) begin
         access.address = current[p].address;
@@ -953,8 +971,12 @@ module hudson_lsu_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
-    apb_paddr = idle_junk ? 12'($urandom()) : 12'd0;
-    apb_pwdata = idle_junk ? $urandom() : 32'd0;
+    apb_paddr = 12'd0;
+    apb_pwdata = 32'd0;
+    if (idle_junk) begin
+      apb_paddr = 12'($urandom());
+      apb_pwdata = $urandom();
+    end
   endtask
 
   task automatic apb_read_check(input logic [11:0] address, input logic [31:0] expected, input string what);
@@ -1411,19 +1433,27 @@ module hudson_lsu_tb;
   endtask
 
   logic shaking;
+  int shakers;
 
   task automatic shake_stalls();
+    int hold;
+    shakers++;
     while (shaking) begin
       miss_ready_percent = ($urandom_range(3) == 0) ? 0 : $urandom_range(20, 100);
       evict_ready_percent = ($urandom_range(3) == 0) ? 0 : $urandom_range(20, 100);
       valid_percent = $urandom_range(30, 100);
       fill_delay_max = $urandom_range(12);
-      cycles($urandom_range(20, 200));
+      hold = $urandom_range(20, 200);
+      while (shaking && hold > 0) begin
+        @(posedge clk);
+        hold--;
+      end
     end
     miss_ready_percent = 100;
     evict_ready_percent = 100;
     valid_percent = 100;
     fill_delay_max = 0;
+    shakers--;
   endtask
 
   task automatic run_random(input int count, input int store_percent, input int tag_count, input int set_count,
@@ -1437,7 +1467,13 @@ module hudson_lsu_tb;
     join_none
     random_traffic(count, store_percent, tag_count, set_count, first_set, reuse_percent);
     wait_ports_idle(100000);
+
+    // the shaker restores the full handshake rates on its way out, and the
+    // probes that follow count on them
     shaking = 1'b0;
+    while (shakers != 0) begin
+      @(posedge clk);
+    end
     drain();
   endtask
 
@@ -1558,6 +1594,9 @@ module hudson_lsu_tb;
 
       wait_ports_idle(100000);
       shaking = 1'b0;
+      while (shakers != 0) begin
+        @(posedge clk);
+      end
       drain();
       if (round == 0) begin
         check_counters(board.accepted, misses_since_reset);
