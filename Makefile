@@ -29,7 +29,7 @@ check-power-sources:
 
 SIGNOFF ?= signoff
 SIGNOFF_LEVELS := lsu_bank lsu_req hudson_lsu
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # the checks that every landing runs
 ci: ci-lock ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan check-power-sources
