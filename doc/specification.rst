@@ -874,22 +874,24 @@ Outline
      - 3.480 + 134.784 + 11.064 + 134.784 + 3.456
      - 287.568 µm
    * - notch width ``Xn``
-     - 137.232 − 1.728 − 6.912 − 1.728
-     - 126.864 µm
+     - 137.232 − 1.728 − 13.824 − 1.728
+     - 119.952 µm
    * - notch height ``Hn``
-     - 1.752 + 60.48 + 7.008 + 60.48 + 7.176 − 1.728
-     - 135.168 µm
+     - 1.752 + 60.48 + 12.0 + 60.48 + 12.168 − 1.728
+     - 145.152 µm
    * - height ``H``
-     - 135.168 + 1.728 + 47.52 + 7.008 + 60.48 + 1.728
-     - 253.632 µm
+     - 145.152 + 1.728 + 54.0 + 12.048 + 60.48 + 1.728
+     - 275.136 µm
    * - notch share
-     - 126.864 × 135.168 / (287.568 × 253.632)
-     - 23.5% of the bounding box
+     - 119.952 × 145.152 / (287.568 × 275.136)
+     - 22.0% of the bounding box
 
 The width is the two upper banks, the 11 µm channel between them and the side margins. The notch ends at the
 ``res`` strip, 1.728 µm clear of it and of ``u_bank2``, and its top lies 1.728 µm below ``u_req``, a row in
-which the request ports' buffers sit. The height stacks ``u_bank3``, ``u_bank2`` and ``u_req`` with 7 µm
-channels, then ``u_bank0`` and the top margin. Margins and channels are rounded to the placement grids of the
+which the request ports' buffers sit. The ``res`` strip is 13.824 µm wide, because at 6.9 µm its vertical
+tracks could not take the results of four banks. The height stacks ``u_bank3``, ``u_bank2`` and ``u_req``
+with 12 µm channels, the widest the specification allows, then ``u_bank0`` and the top margin. The top does
+not yet route on this outline (see the run records), so it is not fixed. Margins and channels are rounded to the placement grids of the
 copies they border, which gives the odd thousandths. The side margins and the 1.728 µm at the top and bottom
 keep partition halos off the outline and leave room for the buffer that sign-off asks for on every port.
 
@@ -993,7 +995,7 @@ The first synthesis fixed ``SLOTS`` and replaced the estimates above with these 
    * - ``lsu_req`` size
      - 280.368 by 54.0 um
    * - outline (``W``, ``H``, ``Xn``, ``Hn``)
-     - 287.568 by 253.632 um, notch 126.864 by 135.168 um
+     - 287.568 by 275.136 um, notch 119.952 by 145.152 um
 
 ``SLOTS`` stays at 8. The synthesized total is 17% under the 104,000 cells of the requirements and the placed
 total 24% over it, because placement buffers every partition port and the top's long wires take

@@ -1,7 +1,7 @@
 set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/read_lef.tcl
 source $::env(FLOW_DIR)/read_liberty.tcl
-source $::env(FLOW_DIR)/top_outline.tcl
+source $::env(FLOW_DIR)/$::env(OUTLINE)
 source $::env(FLOW_DIR)/$::env(LEVEL).tcl
 
 read_verilog $::env(NETLIST)

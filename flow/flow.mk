@@ -25,9 +25,19 @@ BLOCK_LEFS_lsu_req := $(FLOW_OUT)/lsu_bank/lsu_bank.lef
 BLOCK_LEFS_hudson_lsu := $(FLOW_OUT)/lsu_bank/lsu_bank.lef $(FLOW_OUT)/lsu_req/lsu_req.lef
 BLOCK_LIBS_hudson_lsu := $(FLOW_OUT)/lsu_bank/lsu_bank_@CORNER@.lib $(FLOW_OUT)/lsu_req/lsu_req_@CORNER@.lib
 
-FLOORPLAN_SCRIPTS := $(addprefix flow/,read_lef.tcl read_liberty.tcl top_outline.tcl floorplan.tcl \
-  scan_swap.tcl pins.tcl macro_row.tcl top_blocks.tcl pdn_partition.tcl pdn_top.tcl)
-PLACE_SCRIPTS := $(addprefix flow/,read_liberty.tcl top_outline.tcl place.tcl scan_stitch.tcl)
+# The bank reads its own outline alone, so a change in the top's arrangement leaves its stages as
+# they are; the request partition's pins follow the banks' places, so it reads the top's as well.
+OUTLINE_lsu_bank := partition_outlines.tcl
+OUTLINE_lsu_req := top_outline.tcl
+OUTLINE_hudson_lsu := top_outline.tcl
+OUTLINE_FILES_lsu_bank := flow/partition_outlines.tcl
+OUTLINE_FILES_lsu_req := flow/partition_outlines.tcl flow/top_outline.tcl
+OUTLINE_FILES_hudson_lsu := flow/partition_outlines.tcl flow/top_outline.tcl
+FLOORPLAN_EXTRA_hudson_lsu := flow/top_blocks.tcl flow/pdn_top.tcl
+
+FLOORPLAN_SCRIPTS := $(addprefix flow/,read_lef.tcl read_liberty.tcl floorplan.tcl \
+  scan_swap.tcl pins.tcl macro_row.tcl pdn_partition.tcl)
+PLACE_SCRIPTS := $(addprefix flow/,read_liberty.tcl place.tcl scan_stitch.tcl)
 MODEL_SCRIPTS := $(addprefix flow/,read_liberty.tcl model.tcl)
 IMAGE_SCRIPTS := $(addprefix flow/,read_lef.tcl image.tcl)
 
@@ -42,18 +52,18 @@ floorplan-hudson_lsu: model-lsu_bank model-lsu_req
 
 define flow_level
 floorplan-$(1):
-	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) OUTLINE=$(OUTLINE_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  NETLIST=$$(NETLIST_$(1)) SDC="$$(SDC_$(1))" BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/floorplan.sha256 \
-	  "$$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOORPLAN_SCRIPTS) flow/$(1).tcl $$(BLOCK_LEFS_$(1)) $$(subst @CORNER@,ss,$$(BLOCK_LIBS_$(1)))" \
+	  "$$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOORPLAN_SCRIPTS) $$(FLOORPLAN_EXTRA_$(1)) $$(OUTLINE_FILES_$(1)) flow/$(1).tcl $$(BLOCK_LEFS_$(1)) $$(subst @CORNER@,ss,$$(BLOCK_LIBS_$(1)))" \
 	  "$$(FLOW_OUT)/$(1)/floorplan.odb $$(FLOW_OUT)/$(1)/floorplan.def" \
 	  $$(PNR_RUN) flow/floorplan.tcl
 
 place-$(1): floorplan-$(1)
-	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) OUTLINE=$(OUTLINE_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  SDC="$$(SDC_$(1))" BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/place.sha256 \
-	  "$$(FLOW_OUT)/$(1)/floorplan.odb $$(SDC_$(1)) $(PLACE_SCRIPTS) flow/$(1).tcl $$(subst @CORNER@,ss,$$(BLOCK_LIBS_$(1)))" \
+	  "$$(FLOW_OUT)/$(1)/floorplan.odb $$(SDC_$(1)) $(PLACE_SCRIPTS) $$(OUTLINE_FILES_$(1)) flow/$(1).tcl $$(subst @CORNER@,ss,$$(BLOCK_LIBS_$(1)))" \
 	  "$$(FLOW_OUT)/$(1)/place.odb $$(FLOW_OUT)/$(1)/place.def $$(FLOW_OUT)/$(1)/place.v $$(FLOW_OUT)/$(1)/scan_chains.txt" \
 	  $$(PNR_RUN) flow/place.tcl
 
@@ -92,7 +102,7 @@ model-$(1): $(if $(filter place,$(MODEL_FROM_$(1))),place-$(1),finish-$(1))
 	@echo "model-$(1): views of the $(if $(filter place,$(MODEL_FROM_$(1))),placed,routed) layout ($(MODEL_FROM_$(1)).odb)"
 	@for corner in SS TT FF; do \
 	  view=$$$$(echo $$$$corner | tr A-Z a-z); \
-	  LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) CORNER=$$$$corner \
+	  LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) OUTLINE=$(OUTLINE_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) CORNER=$$$$corner \
 	    MODEL_SDC="$$(MODEL_SDC_$(1))" MODEL_FROM=$(MODEL_FROM_$(1)) \
 	    $$(STAGE) $$(FLOW_OUT)/$(1)/model_$$$$corner.sha256 \
 	    "$$(FLOW_OUT)/$(1)/$(MODEL_FROM_$(1)).odb $(if $(filter final,$(MODEL_FROM_$(1))),$$(FLOW_OUT)/$(1)/$(1)_$$$$view.spef) $$(MODEL_SDC_$(1)) $(MODEL_SCRIPTS)" \
@@ -104,7 +114,6 @@ $(foreach level,lsu_bank lsu_req,$(eval $(call flow_model,$(level))))
 
 # the partitions from placement to GDS: clock tree, routing, fill and the merged layout
 PARTITIONS := lsu_bank lsu_req
-CORNER_SCRIPTS := $(addprefix flow/,read_corners.tcl top_outline.tcl)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
@@ -114,35 +123,35 @@ GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 
 define flow_partition
 cts-$(1): place-$(1)
-	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) OUTLINE=$(OUTLINE_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  SDC="$$(SDC_$(1))" \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/cts.sha256 \
-	  "$$(FLOW_OUT)/$(1)/place.odb $$(SDC_$(1)) $(CORNER_SCRIPTS) flow/cts.tcl flow/$(1).tcl" \
+	  "$$(FLOW_OUT)/$(1)/place.odb $$(SDC_$(1)) flow/read_corners.tcl $$(OUTLINE_FILES_$(1)) flow/cts.tcl flow/$(1).tcl" \
 	  "$$(FLOW_OUT)/$(1)/cts.odb" \
 	  $$(PNR_RUN) flow/cts.tcl
 
 route-$(1): cts-$(1)
-	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) OUTLINE=$(OUTLINE_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  SDC="$$(SDC_$(1))" \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/route.sha256 \
-	  "$$(FLOW_OUT)/$(1)/cts.odb $$(SDC_$(1)) $(CORNER_SCRIPTS) flow/route.tcl flow/$(1).tcl" \
+	  "$$(FLOW_OUT)/$(1)/cts.odb $$(SDC_$(1)) flow/read_corners.tcl $$(OUTLINE_FILES_$(1)) flow/route.tcl flow/$(1).tcl" \
 	  "$$(FLOW_OUT)/$(1)/route.odb" \
 	  $$(PNR_RUN) flow/route.tcl
 
 # timing repair on the routed layout's extracted wires, with the touched nets routed again
 eco-$(1): route-$(1)
-	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) OUTLINE=$(OUTLINE_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  SDC="$$(SDC_$(1))" \
 	  ECO_REPAIR=$$(ECO_REPAIR) $$(STAGE) $$(FLOW_OUT)/$(1)/eco.sha256 \
-	  "$$(FLOW_OUT)/$(1)/route.odb $$(SDC_$(1)) $(CORNER_SCRIPTS) flow/eco.tcl flow/$(1).tcl $$(ECO_REPAIR)" \
+	  "$$(FLOW_OUT)/$(1)/route.odb $$(SDC_$(1)) flow/read_corners.tcl $$(OUTLINE_FILES_$(1)) flow/eco.tcl flow/$(1).tcl $$(ECO_REPAIR)" \
 	  "$$(FLOW_OUT)/$(1)/eco.odb" \
 	  $$(PNR_RUN) flow/eco.tcl
 
 finish-$(1): eco-$(1)
-	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
+	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) OUTLINE=$(OUTLINE_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  SDC="$$(SDC_$(1))" FINISH_FROM=eco \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/finish.sha256 \
-	  "$$(FLOW_OUT)/$(1)/eco.odb $$(SDC_$(1)) $(CORNER_SCRIPTS) flow/finish.tcl flow/$(1).tcl" \
+	  "$$(FLOW_OUT)/$(1)/eco.odb $$(SDC_$(1)) flow/read_corners.tcl $$(OUTLINE_FILES_$(1)) flow/finish.tcl flow/$(1).tcl" \
 	  "$$(FLOW_OUT)/$(1)/final.odb $$(FLOW_OUT)/$(1)/final.def $$(FLOW_OUT)/$(1)/final.v $$(foreach view,ss tt ff,$$(FLOW_OUT)/$(1)/$(1)_$$(view).spef)" \
 	  $$(PNR_RUN) flow/finish.tcl
 	@LEVEL=$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
@@ -156,9 +165,9 @@ $(foreach level,$(PARTITIONS),$(eval $(call flow_partition,$(level))))
 
 # the top from placement to GDS on the partitions' views, its layout merged with theirs
 TOP_OUT := $(FLOW_OUT)/hudson_lsu
-TOP_STAGE_ENV = LSU_MODE=layout THREADS=$(FLOW_THREADS_hudson_lsu) LEVEL=hudson_lsu OUT=$(TOP_OUT) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+TOP_STAGE_ENV = LSU_MODE=layout THREADS=$(FLOW_THREADS_hudson_lsu) OUTLINE=$(OUTLINE_hudson_lsu) LEVEL=hudson_lsu OUT=$(TOP_OUT) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
   SDC="$(SDC_hudson_lsu)" BLOCK_LIBS="$(BLOCK_LIBS_hudson_lsu)"
-TOP_STAGE_INPUTS := $(SDC_hudson_lsu) $(CORNER_SCRIPTS) flow/hudson_lsu.tcl \
+TOP_STAGE_INPUTS := $(SDC_hudson_lsu) flow/read_corners.tcl $(OUTLINE_FILES_hudson_lsu) flow/hudson_lsu.tcl \
   $(foreach view,ss ff,$(subst @CORNER@,$(view),$(BLOCK_LIBS_hudson_lsu)))
 TOP_BLOCK_GDS := $(foreach level,$(PARTITIONS),$(FLOW_OUT)/$(level)/$(level).gds)
 

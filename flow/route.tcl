@@ -1,6 +1,6 @@
 set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/read_corners.tcl
-source $::env(FLOW_DIR)/top_outline.tcl
+source $::env(FLOW_DIR)/$::env(OUTLINE)
 source $::env(FLOW_DIR)/$::env(LEVEL).tcl
 
 read_db $::env(OUT)/cts.odb

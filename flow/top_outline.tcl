@@ -1,41 +1,6 @@
-# outlines of all three levels and where the partitions sit in the top, in um
-#
-# Sizes are snapped so that a copy placed R0, MX or MY lands on the routing tracks:
-# widths are multiples of 1.728 um (site 0.054 and pitches 0.036, 0.048, 0.064),
-# heights are multiples of 2.16 um (two rows and the M4 pitch).
+# where the partitions sit in the top, its strips and channels, in um
 
-proc snap_up {value grid {phase 0}} {
-  set value_nm [expr {round($value * 1000)}]
-  set grid_nm [expr {round($grid * 1000)}]
-  set phase_nm [expr {round($phase * 1000)}]
-  set steps [expr {int(ceil(double($value_nm - $phase_nm) / $grid_nm))}]
-  return [format %.3f [expr {($steps * $grid_nm + $phase_nm) / 1000.0}]]
-}
-
-proc snap_down {value grid} {
-  set grid_nm [expr {round($grid * 1000)}]
-  return [format %.3f [expr {(round($value * 1000) / $grid_nm) * $grid_nm / 1000.0}]]
-}
-
-proc um {value} {
-  return [format %.3f $value]
-}
-
-# lsu_bank
-# First synthesis: 11,880 cells and 1,797 um2 besides the macros. Scan flops, taps and the
-# buffers and sizing of placement bring that to 2,145 um2, which at 46% of the core less
-# 2,969 um2 of macros needs 7,630 um2. The width stays near the plan's 135 um, which the M7
-# crossing to u_bank3 needs (2,100 tracks for 1,432 bus bits and the power landing), and one
-# more row pair on top leaves room for the hold buffers at the SRAM pins: a core of 132.6 um
-# by 58.3 um, 45% at placement.
-set bank_width 134.784
-set bank_height 60.48
-
-# lsu_req
-# Synthesis: 34,659 cells. Scan flops, taps, port buffers and placement bring that to
-# 6,527 um2, which at 52% needs 12,550 um2. The strip spans both upper banks (280.4 um), so
-# its core is 45.4 um high.
-set req_height 54.00
+source [file join [file dirname [info script]] partition_outlines.tcl]
 
 # channels and margins of the top
 set top_edge_margin 3.456
@@ -46,7 +11,9 @@ set bank_channel_x 11.0
 # fill, victim and scan nets, the one below it the upper banks' results on their way to the res strip.
 set channel_y 12.0
 set strip_gap 1.728
-set res_width 6.912
+# The res strip takes the results of all four banks and the ld_* registers, about 880 wires that
+# turn down it from the channel above u_bank2; at 6.9 um its vertical tracks overflowed.
+set res_width 13.824
 set fill_width 10.368
 set notch_pin_margin 1.728
 
