@@ -7,53 +7,56 @@ def = "build/flow/hudson_lsu/final.def"
 gds = "build/flow/hudson_lsu/hudson_lsu.gds"
 
 [power]
-# 16 um bump pads, VDD at (23.78, 22.67) in 50 um steps and VSS moved 25 um in x and y.
+# 16 um bump pads, VDD at (23.78, 37.57) in 50 um steps and VSS moved 25 um in x and y.
 # The points tile the M9 straps under each pad. Written by scripts/top_power_sources.py, which --check compares.
 sources.VDD = [
-  ["M9", 29.88, 165.47], ["M9", 29.88, 167.07], ["M9", 29.88, 168.67], ["M9", 29.88, 170.27], ["M9", 29.88, 171.87], ["M9", 29.88, 173.47], ["M9", 29.88, 175.07], ["M9", 29.88, 176.67], ["M9", 29.88, 178.27], ["M9", 29.88, 179.87],  # pad at (23.78, 172.67)
-  ["M9", 29.88, 215.47], ["M9", 29.88, 217.07], ["M9", 29.88, 218.67], ["M9", 29.88, 220.27], ["M9", 29.88, 221.87], ["M9", 29.88, 223.47], ["M9", 29.88, 225.07], ["M9", 29.88, 226.67], ["M9", 29.88, 228.27], ["M9", 29.88, 229.87],  # pad at (23.78, 222.67)
-  ["M9", 73.08, 165.47], ["M9", 73.08, 167.07], ["M9", 73.08, 168.67], ["M9", 73.08, 170.27], ["M9", 73.08, 171.87], ["M9", 73.08, 173.47], ["M9", 73.08, 175.07], ["M9", 73.08, 176.67], ["M9", 73.08, 178.27], ["M9", 73.08, 179.87],  # pad at (73.78, 172.67)
-  ["M9", 73.08, 215.47], ["M9", 73.08, 217.07], ["M9", 73.08, 218.67], ["M9", 73.08, 220.27], ["M9", 73.08, 221.87], ["M9", 73.08, 223.47], ["M9", 73.08, 225.07], ["M9", 73.08, 226.67], ["M9", 73.08, 228.27], ["M9", 73.08, 229.87],  # pad at (73.78, 222.67)
-  ["M9", 116.28, 165.47], ["M9", 116.28, 167.07], ["M9", 116.28, 168.67], ["M9", 116.28, 170.27], ["M9", 116.28, 171.87], ["M9", 116.28, 173.47], ["M9", 116.28, 175.07], ["M9", 116.28, 176.67], ["M9", 116.28, 178.27], ["M9", 116.28, 179.87],  # pad at (123.78, 172.67)
-  ["M9", 116.28, 215.47], ["M9", 116.28, 217.07], ["M9", 116.28, 218.67], ["M9", 116.28, 220.27], ["M9", 116.28, 221.87], ["M9", 116.28, 223.47], ["M9", 116.28, 225.07], ["M9", 116.28, 226.67], ["M9", 116.28, 228.27], ["M9", 116.28, 229.87],  # pad at (123.78, 222.67)
-  ["M9", 181.08, 15.47], ["M9", 181.08, 17.07], ["M9", 181.08, 18.67], ["M9", 181.08, 20.27], ["M9", 181.08, 21.87], ["M9", 181.08, 23.47], ["M9", 181.08, 25.07], ["M9", 181.08, 26.67], ["M9", 181.08, 28.27], ["M9", 181.08, 29.87],  # pad at (173.78, 22.67)
-  ["M9", 181.08, 65.47], ["M9", 181.08, 67.07], ["M9", 181.08, 68.67], ["M9", 181.08, 70.27], ["M9", 181.08, 71.87], ["M9", 181.08, 73.47], ["M9", 181.08, 75.07], ["M9", 181.08, 76.67], ["M9", 181.08, 78.27], ["M9", 181.08, 79.87],  # pad at (173.78, 72.67)
-  ["M9", 181.08, 115.47], ["M9", 181.08, 117.07], ["M9", 181.08, 118.67], ["M9", 181.08, 120.27], ["M9", 181.08, 121.87], ["M9", 181.08, 123.47], ["M9", 181.08, 125.07], ["M9", 181.08, 126.67], ["M9", 181.08, 128.27], ["M9", 181.08, 129.87],  # pad at (173.78, 122.67)
-  ["M9", 181.08, 165.47], ["M9", 181.08, 167.07], ["M9", 181.08, 168.67], ["M9", 181.08, 170.27], ["M9", 181.08, 171.87], ["M9", 181.08, 173.47], ["M9", 181.08, 175.07], ["M9", 181.08, 176.67], ["M9", 181.08, 178.27], ["M9", 181.08, 179.87],  # pad at (173.78, 172.67)
-  ["M9", 181.08, 215.47], ["M9", 181.08, 217.07], ["M9", 181.08, 218.67], ["M9", 181.08, 220.27], ["M9", 181.08, 221.87], ["M9", 181.08, 223.47], ["M9", 181.08, 225.07], ["M9", 181.08, 226.67], ["M9", 181.08, 228.27], ["M9", 181.08, 229.87],  # pad at (173.78, 222.67)
-  ["M9", 224.28, 15.47], ["M9", 224.28, 17.07], ["M9", 224.28, 18.67], ["M9", 224.28, 20.27], ["M9", 224.28, 21.87], ["M9", 224.28, 23.47], ["M9", 224.28, 25.07], ["M9", 224.28, 26.67], ["M9", 224.28, 28.27], ["M9", 224.28, 29.87],  # pad at (223.78, 22.67)
-  ["M9", 224.28, 65.47], ["M9", 224.28, 67.07], ["M9", 224.28, 68.67], ["M9", 224.28, 70.27], ["M9", 224.28, 71.87], ["M9", 224.28, 73.47], ["M9", 224.28, 75.07], ["M9", 224.28, 76.67], ["M9", 224.28, 78.27], ["M9", 224.28, 79.87],  # pad at (223.78, 72.67)
-  ["M9", 224.28, 115.47], ["M9", 224.28, 117.07], ["M9", 224.28, 118.67], ["M9", 224.28, 120.27], ["M9", 224.28, 121.87], ["M9", 224.28, 123.47], ["M9", 224.28, 125.07], ["M9", 224.28, 126.67], ["M9", 224.28, 128.27], ["M9", 224.28, 129.87],  # pad at (223.78, 122.67)
-  ["M9", 224.28, 165.47], ["M9", 224.28, 167.07], ["M9", 224.28, 168.67], ["M9", 224.28, 170.27], ["M9", 224.28, 171.87], ["M9", 224.28, 173.47], ["M9", 224.28, 175.07], ["M9", 224.28, 176.67], ["M9", 224.28, 178.27], ["M9", 224.28, 179.87],  # pad at (223.78, 172.67)
-  ["M9", 224.28, 215.47], ["M9", 224.28, 217.07], ["M9", 224.28, 218.67], ["M9", 224.28, 220.27], ["M9", 224.28, 221.87], ["M9", 224.28, 223.47], ["M9", 224.28, 225.07], ["M9", 224.28, 226.67], ["M9", 224.28, 228.27], ["M9", 224.28, 229.87],  # pad at (223.78, 222.67)
-  ["M9", 267.48, 15.47], ["M9", 267.48, 17.07], ["M9", 267.48, 18.67], ["M9", 267.48, 20.27], ["M9", 267.48, 21.87], ["M9", 267.48, 23.47], ["M9", 267.48, 25.07], ["M9", 267.48, 26.67], ["M9", 267.48, 28.27], ["M9", 267.48, 29.87],  # pad at (273.78, 22.67)
-  ["M9", 267.48, 65.47], ["M9", 267.48, 67.07], ["M9", 267.48, 68.67], ["M9", 267.48, 70.27], ["M9", 267.48, 71.87], ["M9", 267.48, 73.47], ["M9", 267.48, 75.07], ["M9", 267.48, 76.67], ["M9", 267.48, 78.27], ["M9", 267.48, 79.87],  # pad at (273.78, 72.67)
-  ["M9", 267.48, 115.47], ["M9", 267.48, 117.07], ["M9", 267.48, 118.67], ["M9", 267.48, 120.27], ["M9", 267.48, 121.87], ["M9", 267.48, 123.47], ["M9", 267.48, 125.07], ["M9", 267.48, 126.67], ["M9", 267.48, 128.27], ["M9", 267.48, 129.87],  # pad at (273.78, 122.67)
-  ["M9", 267.48, 165.47], ["M9", 267.48, 167.07], ["M9", 267.48, 168.67], ["M9", 267.48, 170.27], ["M9", 267.48, 171.87], ["M9", 267.48, 173.47], ["M9", 267.48, 175.07], ["M9", 267.48, 176.67], ["M9", 267.48, 178.27], ["M9", 267.48, 179.87],  # pad at (273.78, 172.67)
-  ["M9", 267.48, 215.47], ["M9", 267.48, 217.07], ["M9", 267.48, 218.67], ["M9", 267.48, 220.27], ["M9", 267.48, 221.87], ["M9", 267.48, 223.47], ["M9", 267.48, 225.07], ["M9", 267.48, 226.67], ["M9", 267.48, 228.27], ["M9", 267.48, 229.87],  # pad at (273.78, 222.67)
+  ["M9", 29.88, 180.37], ["M9", 29.88, 181.97], ["M9", 29.88, 183.57], ["M9", 29.88, 185.17], ["M9", 29.88, 186.77], ["M9", 29.88, 188.37], ["M9", 29.88, 189.97], ["M9", 29.88, 191.57], ["M9", 29.88, 193.17], ["M9", 29.88, 194.77],  # pad at (23.78, 187.57)
+  ["M9", 29.88, 230.37], ["M9", 29.88, 231.97], ["M9", 29.88, 233.57], ["M9", 29.88, 235.17], ["M9", 29.88, 236.77], ["M9", 29.88, 238.37], ["M9", 29.88, 239.97], ["M9", 29.88, 241.57], ["M9", 29.88, 243.17], ["M9", 29.88, 244.77],  # pad at (23.78, 237.57)
+  ["M9", 73.08, 180.37], ["M9", 73.08, 181.97], ["M9", 73.08, 183.57], ["M9", 73.08, 185.17], ["M9", 73.08, 186.77], ["M9", 73.08, 188.37], ["M9", 73.08, 189.97], ["M9", 73.08, 191.57], ["M9", 73.08, 193.17], ["M9", 73.08, 194.77],  # pad at (73.78, 187.57)
+  ["M9", 73.08, 230.37], ["M9", 73.08, 231.97], ["M9", 73.08, 233.57], ["M9", 73.08, 235.17], ["M9", 73.08, 236.77], ["M9", 73.08, 238.37], ["M9", 73.08, 239.97], ["M9", 73.08, 241.57], ["M9", 73.08, 243.17], ["M9", 73.08, 244.77],  # pad at (73.78, 237.57)
+  ["M9", 116.28, 180.37], ["M9", 116.28, 181.97], ["M9", 116.28, 183.57], ["M9", 116.28, 185.17], ["M9", 116.28, 186.77], ["M9", 116.28, 188.37], ["M9", 116.28, 189.97], ["M9", 116.28, 191.57], ["M9", 116.28, 193.17], ["M9", 116.28, 194.77],  # pad at (123.78, 187.57)
+  ["M9", 116.28, 230.37], ["M9", 116.28, 231.97], ["M9", 116.28, 233.57], ["M9", 116.28, 235.17], ["M9", 116.28, 236.77], ["M9", 116.28, 238.37], ["M9", 116.28, 239.97], ["M9", 116.28, 241.57], ["M9", 116.28, 243.17], ["M9", 116.28, 244.77],  # pad at (123.78, 237.57)
+  ["M9", 181.08, 30.37], ["M9", 181.08, 31.97], ["M9", 181.08, 33.57], ["M9", 181.08, 35.17], ["M9", 181.08, 36.77], ["M9", 181.08, 38.37], ["M9", 181.08, 39.97], ["M9", 181.08, 41.57], ["M9", 181.08, 43.17], ["M9", 181.08, 44.77],  # pad at (173.78, 37.57)
+  ["M9", 181.08, 80.37], ["M9", 181.08, 81.97], ["M9", 181.08, 83.57], ["M9", 181.08, 85.17], ["M9", 181.08, 86.77], ["M9", 181.08, 88.37], ["M9", 181.08, 89.97], ["M9", 181.08, 91.57], ["M9", 181.08, 93.17], ["M9", 181.08, 94.77],  # pad at (173.78, 87.57)
+  ["M9", 181.08, 130.37], ["M9", 181.08, 131.97], ["M9", 181.08, 133.57], ["M9", 181.08, 135.17], ["M9", 181.08, 136.77], ["M9", 181.08, 138.37], ["M9", 181.08, 139.97], ["M9", 181.08, 141.57], ["M9", 181.08, 143.17], ["M9", 181.08, 144.77],  # pad at (173.78, 137.57)
+  ["M9", 181.08, 180.37], ["M9", 181.08, 181.97], ["M9", 181.08, 183.57], ["M9", 181.08, 185.17], ["M9", 181.08, 186.77], ["M9", 181.08, 188.37], ["M9", 181.08, 189.97], ["M9", 181.08, 191.57], ["M9", 181.08, 193.17], ["M9", 181.08, 194.77],  # pad at (173.78, 187.57)
+  ["M9", 181.08, 230.37], ["M9", 181.08, 231.97], ["M9", 181.08, 233.57], ["M9", 181.08, 235.17], ["M9", 181.08, 236.77], ["M9", 181.08, 238.37], ["M9", 181.08, 239.97], ["M9", 181.08, 241.57], ["M9", 181.08, 243.17], ["M9", 181.08, 244.77],  # pad at (173.78, 237.57)
+  ["M9", 224.28, 30.37], ["M9", 224.28, 31.97], ["M9", 224.28, 33.57], ["M9", 224.28, 35.17], ["M9", 224.28, 36.77], ["M9", 224.28, 38.37], ["M9", 224.28, 39.97], ["M9", 224.28, 41.57], ["M9", 224.28, 43.17], ["M9", 224.28, 44.77],  # pad at (223.78, 37.57)
+  ["M9", 224.28, 80.37], ["M9", 224.28, 81.97], ["M9", 224.28, 83.57], ["M9", 224.28, 85.17], ["M9", 224.28, 86.77], ["M9", 224.28, 88.37], ["M9", 224.28, 89.97], ["M9", 224.28, 91.57], ["M9", 224.28, 93.17], ["M9", 224.28, 94.77],  # pad at (223.78, 87.57)
+  ["M9", 224.28, 130.37], ["M9", 224.28, 131.97], ["M9", 224.28, 133.57], ["M9", 224.28, 135.17], ["M9", 224.28, 136.77], ["M9", 224.28, 138.37], ["M9", 224.28, 139.97], ["M9", 224.28, 141.57], ["M9", 224.28, 143.17], ["M9", 224.28, 144.77],  # pad at (223.78, 137.57)
+  ["M9", 224.28, 180.37], ["M9", 224.28, 181.97], ["M9", 224.28, 183.57], ["M9", 224.28, 185.17], ["M9", 224.28, 186.77], ["M9", 224.28, 188.37], ["M9", 224.28, 189.97], ["M9", 224.28, 191.57], ["M9", 224.28, 193.17], ["M9", 224.28, 194.77],  # pad at (223.78, 187.57)
+  ["M9", 224.28, 230.37], ["M9", 224.28, 231.97], ["M9", 224.28, 233.57], ["M9", 224.28, 235.17], ["M9", 224.28, 236.77], ["M9", 224.28, 238.37], ["M9", 224.28, 239.97], ["M9", 224.28, 241.57], ["M9", 224.28, 243.17], ["M9", 224.28, 244.77],  # pad at (223.78, 237.57)
+  ["M9", 267.48, 30.37], ["M9", 267.48, 31.97], ["M9", 267.48, 33.57], ["M9", 267.48, 35.17], ["M9", 267.48, 36.77], ["M9", 267.48, 38.37], ["M9", 267.48, 39.97], ["M9", 267.48, 41.57], ["M9", 267.48, 43.17], ["M9", 267.48, 44.77],  # pad at (273.78, 37.57)
+  ["M9", 267.48, 80.37], ["M9", 267.48, 81.97], ["M9", 267.48, 83.57], ["M9", 267.48, 85.17], ["M9", 267.48, 86.77], ["M9", 267.48, 88.37], ["M9", 267.48, 89.97], ["M9", 267.48, 91.57], ["M9", 267.48, 93.17], ["M9", 267.48, 94.77],  # pad at (273.78, 87.57)
+  ["M9", 267.48, 130.37], ["M9", 267.48, 131.97], ["M9", 267.48, 133.57], ["M9", 267.48, 135.17], ["M9", 267.48, 136.77], ["M9", 267.48, 138.37], ["M9", 267.48, 139.97], ["M9", 267.48, 141.57], ["M9", 267.48, 143.17], ["M9", 267.48, 144.77],  # pad at (273.78, 137.57)
+  ["M9", 267.48, 180.37], ["M9", 267.48, 181.97], ["M9", 267.48, 183.57], ["M9", 267.48, 185.17], ["M9", 267.48, 186.77], ["M9", 267.48, 188.37], ["M9", 267.48, 189.97], ["M9", 267.48, 191.57], ["M9", 267.48, 193.17], ["M9", 267.48, 194.77],  # pad at (273.78, 187.57)
+  ["M9", 267.48, 230.37], ["M9", 267.48, 231.97], ["M9", 267.48, 233.57], ["M9", 267.48, 235.17], ["M9", 267.48, 236.77], ["M9", 267.48, 238.37], ["M9", 267.48, 239.97], ["M9", 267.48, 241.57], ["M9", 267.48, 243.17], ["M9", 267.48, 244.77],  # pad at (273.78, 237.57)
 ]
 sources.VSS = [
-  ["M9", 48.28, 140.47], ["M9", 48.28, 142.07], ["M9", 48.28, 143.67], ["M9", 48.28, 145.27], ["M9", 48.28, 146.87], ["M9", 48.28, 148.47], ["M9", 48.28, 150.07], ["M9", 48.28, 151.67], ["M9", 48.28, 153.27], ["M9", 48.28, 154.87],  # pad at (48.78, 147.67)
-  ["M9", 48.28, 190.47], ["M9", 48.28, 192.07], ["M9", 48.28, 193.67], ["M9", 48.28, 195.27], ["M9", 48.28, 196.87], ["M9", 48.28, 198.47], ["M9", 48.28, 200.07], ["M9", 48.28, 201.67], ["M9", 48.28, 203.27], ["M9", 48.28, 204.87],  # pad at (48.78, 197.67)
-  ["M9", 48.28, 240.47], ["M9", 48.28, 242.07], ["M9", 48.28, 243.67], ["M9", 48.28, 245.27], ["M9", 48.28, 246.87], ["M9", 48.28, 248.47], ["M9", 48.28, 250.07], ["M9", 48.28, 251.67], ["M9", 48.28, 253.27], ["M9", 48.28, 254.87],  # pad at (48.78, 247.67)
-  ["M9", 91.48, 140.47], ["M9", 91.48, 142.07], ["M9", 91.48, 143.67], ["M9", 91.48, 145.27], ["M9", 91.48, 146.87], ["M9", 91.48, 148.47], ["M9", 91.48, 150.07], ["M9", 91.48, 151.67], ["M9", 91.48, 153.27], ["M9", 91.48, 154.87],  # pad at (98.78, 147.67)
-  ["M9", 91.48, 190.47], ["M9", 91.48, 192.07], ["M9", 91.48, 193.67], ["M9", 91.48, 195.27], ["M9", 91.48, 196.87], ["M9", 91.48, 198.47], ["M9", 91.48, 200.07], ["M9", 91.48, 201.67], ["M9", 91.48, 203.27], ["M9", 91.48, 204.87],  # pad at (98.78, 197.67)
-  ["M9", 91.48, 240.47], ["M9", 91.48, 242.07], ["M9", 91.48, 243.67], ["M9", 91.48, 245.27], ["M9", 91.48, 246.87], ["M9", 91.48, 248.47], ["M9", 91.48, 250.07], ["M9", 91.48, 251.67], ["M9", 91.48, 253.27], ["M9", 91.48, 254.87],  # pad at (98.78, 247.67)
-  ["M9", 156.28, 40.47], ["M9", 156.28, 42.07], ["M9", 156.28, 43.67], ["M9", 156.28, 45.27], ["M9", 156.28, 46.87], ["M9", 156.28, 48.47], ["M9", 156.28, 50.07], ["M9", 156.28, 51.67], ["M9", 156.28, 53.27], ["M9", 156.28, 54.87],  # pad at (148.78, 47.67)
-  ["M9", 156.28, 90.47], ["M9", 156.28, 92.07], ["M9", 156.28, 93.67], ["M9", 156.28, 95.27], ["M9", 156.28, 96.87], ["M9", 156.28, 98.47], ["M9", 156.28, 100.07], ["M9", 156.28, 101.67], ["M9", 156.28, 103.27], ["M9", 156.28, 104.87],  # pad at (148.78, 97.67)
-  ["M9", 156.28, 140.47], ["M9", 156.28, 142.07], ["M9", 156.28, 143.67], ["M9", 156.28, 145.27], ["M9", 156.28, 146.87], ["M9", 156.28, 148.47], ["M9", 156.28, 150.07], ["M9", 156.28, 151.67], ["M9", 156.28, 153.27], ["M9", 156.28, 154.87],  # pad at (148.78, 147.67)
-  ["M9", 156.28, 190.47], ["M9", 156.28, 192.07], ["M9", 156.28, 193.67], ["M9", 156.28, 195.27], ["M9", 156.28, 196.87], ["M9", 156.28, 198.47], ["M9", 156.28, 200.07], ["M9", 156.28, 201.67], ["M9", 156.28, 203.27], ["M9", 156.28, 204.87],  # pad at (148.78, 197.67)
-  ["M9", 156.28, 240.47], ["M9", 156.28, 242.07], ["M9", 156.28, 243.67], ["M9", 156.28, 245.27], ["M9", 156.28, 246.87], ["M9", 156.28, 248.47], ["M9", 156.28, 250.07], ["M9", 156.28, 251.67], ["M9", 156.28, 253.27], ["M9", 156.28, 254.87],  # pad at (148.78, 247.67)
-  ["M9", 199.48, 40.47], ["M9", 199.48, 42.07], ["M9", 199.48, 43.67], ["M9", 199.48, 45.27], ["M9", 199.48, 46.87], ["M9", 199.48, 48.47], ["M9", 199.48, 50.07], ["M9", 199.48, 51.67], ["M9", 199.48, 53.27], ["M9", 199.48, 54.87],  # pad at (198.78, 47.67)
-  ["M9", 199.48, 90.47], ["M9", 199.48, 92.07], ["M9", 199.48, 93.67], ["M9", 199.48, 95.27], ["M9", 199.48, 96.87], ["M9", 199.48, 98.47], ["M9", 199.48, 100.07], ["M9", 199.48, 101.67], ["M9", 199.48, 103.27], ["M9", 199.48, 104.87],  # pad at (198.78, 97.67)
-  ["M9", 199.48, 140.47], ["M9", 199.48, 142.07], ["M9", 199.48, 143.67], ["M9", 199.48, 145.27], ["M9", 199.48, 146.87], ["M9", 199.48, 148.47], ["M9", 199.48, 150.07], ["M9", 199.48, 151.67], ["M9", 199.48, 153.27], ["M9", 199.48, 154.87],  # pad at (198.78, 147.67)
-  ["M9", 199.48, 190.47], ["M9", 199.48, 192.07], ["M9", 199.48, 193.67], ["M9", 199.48, 195.27], ["M9", 199.48, 196.87], ["M9", 199.48, 198.47], ["M9", 199.48, 200.07], ["M9", 199.48, 201.67], ["M9", 199.48, 203.27], ["M9", 199.48, 204.87],  # pad at (198.78, 197.67)
-  ["M9", 199.48, 240.47], ["M9", 199.48, 242.07], ["M9", 199.48, 243.67], ["M9", 199.48, 245.27], ["M9", 199.48, 246.87], ["M9", 199.48, 248.47], ["M9", 199.48, 250.07], ["M9", 199.48, 251.67], ["M9", 199.48, 253.27], ["M9", 199.48, 254.87],  # pad at (198.78, 247.67)
-  ["M9", 242.68, 40.47], ["M9", 242.68, 42.07], ["M9", 242.68, 43.67], ["M9", 242.68, 45.27], ["M9", 242.68, 46.87], ["M9", 242.68, 48.47], ["M9", 242.68, 50.07], ["M9", 242.68, 51.67], ["M9", 242.68, 53.27], ["M9", 242.68, 54.87],  # pad at (248.78, 47.67)
-  ["M9", 242.68, 90.47], ["M9", 242.68, 92.07], ["M9", 242.68, 93.67], ["M9", 242.68, 95.27], ["M9", 242.68, 96.87], ["M9", 242.68, 98.47], ["M9", 242.68, 100.07], ["M9", 242.68, 101.67], ["M9", 242.68, 103.27], ["M9", 242.68, 104.87],  # pad at (248.78, 97.67)
-  ["M9", 242.68, 140.47], ["M9", 242.68, 142.07], ["M9", 242.68, 143.67], ["M9", 242.68, 145.27], ["M9", 242.68, 146.87], ["M9", 242.68, 148.47], ["M9", 242.68, 150.07], ["M9", 242.68, 151.67], ["M9", 242.68, 153.27], ["M9", 242.68, 154.87],  # pad at (248.78, 147.67)
-  ["M9", 242.68, 190.47], ["M9", 242.68, 192.07], ["M9", 242.68, 193.67], ["M9", 242.68, 195.27], ["M9", 242.68, 196.87], ["M9", 242.68, 198.47], ["M9", 242.68, 200.07], ["M9", 242.68, 201.67], ["M9", 242.68, 203.27], ["M9", 242.68, 204.87],  # pad at (248.78, 197.67)
-  ["M9", 242.68, 240.47], ["M9", 242.68, 242.07], ["M9", 242.68, 243.67], ["M9", 242.68, 245.27], ["M9", 242.68, 246.87], ["M9", 242.68, 248.47], ["M9", 242.68, 250.07], ["M9", 242.68, 251.67], ["M9", 242.68, 253.27], ["M9", 242.68, 254.87],  # pad at (248.78, 247.67)
+  ["M9", 48.28, 155.37], ["M9", 48.28, 156.97], ["M9", 48.28, 158.57], ["M9", 48.28, 160.17], ["M9", 48.28, 161.77], ["M9", 48.28, 163.37], ["M9", 48.28, 164.97], ["M9", 48.28, 166.57], ["M9", 48.28, 168.17], ["M9", 48.28, 169.77],  # pad at (48.78, 162.57)
+  ["M9", 48.28, 205.37], ["M9", 48.28, 206.97], ["M9", 48.28, 208.57], ["M9", 48.28, 210.17], ["M9", 48.28, 211.77], ["M9", 48.28, 213.37], ["M9", 48.28, 214.97], ["M9", 48.28, 216.57], ["M9", 48.28, 218.17], ["M9", 48.28, 219.77],  # pad at (48.78, 212.57)
+  ["M9", 48.28, 255.37], ["M9", 48.28, 256.97], ["M9", 48.28, 258.57], ["M9", 48.28, 260.17], ["M9", 48.28, 261.77], ["M9", 48.28, 263.37], ["M9", 48.28, 264.97], ["M9", 48.28, 266.57], ["M9", 48.28, 268.17], ["M9", 48.28, 269.77],  # pad at (48.78, 262.57)
+  ["M9", 91.48, 155.37], ["M9", 91.48, 156.97], ["M9", 91.48, 158.57], ["M9", 91.48, 160.17], ["M9", 91.48, 161.77], ["M9", 91.48, 163.37], ["M9", 91.48, 164.97], ["M9", 91.48, 166.57], ["M9", 91.48, 168.17], ["M9", 91.48, 169.77],  # pad at (98.78, 162.57)
+  ["M9", 91.48, 205.37], ["M9", 91.48, 206.97], ["M9", 91.48, 208.57], ["M9", 91.48, 210.17], ["M9", 91.48, 211.77], ["M9", 91.48, 213.37], ["M9", 91.48, 214.97], ["M9", 91.48, 216.57], ["M9", 91.48, 218.17], ["M9", 91.48, 219.77],  # pad at (98.78, 212.57)
+  ["M9", 91.48, 255.37], ["M9", 91.48, 256.97], ["M9", 91.48, 258.57], ["M9", 91.48, 260.17], ["M9", 91.48, 261.77], ["M9", 91.48, 263.37], ["M9", 91.48, 264.97], ["M9", 91.48, 266.57], ["M9", 91.48, 268.17], ["M9", 91.48, 269.77],  # pad at (98.78, 262.57)
+  ["M9", 156.28, 5.37], ["M9", 156.28, 6.97], ["M9", 156.28, 8.57], ["M9", 156.28, 10.17], ["M9", 156.28, 11.77], ["M9", 156.28, 13.37], ["M9", 156.28, 14.97], ["M9", 156.28, 16.57], ["M9", 156.28, 18.17], ["M9", 156.28, 19.77],  # pad at (148.78, 12.57)
+  ["M9", 156.28, 55.37], ["M9", 156.28, 56.97], ["M9", 156.28, 58.57], ["M9", 156.28, 60.17], ["M9", 156.28, 61.77], ["M9", 156.28, 63.37], ["M9", 156.28, 64.97], ["M9", 156.28, 66.57], ["M9", 156.28, 68.17], ["M9", 156.28, 69.77],  # pad at (148.78, 62.57)
+  ["M9", 156.28, 105.37], ["M9", 156.28, 106.97], ["M9", 156.28, 108.57], ["M9", 156.28, 110.17], ["M9", 156.28, 111.77], ["M9", 156.28, 113.37], ["M9", 156.28, 114.97], ["M9", 156.28, 116.57], ["M9", 156.28, 118.17], ["M9", 156.28, 119.77],  # pad at (148.78, 112.57)
+  ["M9", 156.28, 155.37], ["M9", 156.28, 156.97], ["M9", 156.28, 158.57], ["M9", 156.28, 160.17], ["M9", 156.28, 161.77], ["M9", 156.28, 163.37], ["M9", 156.28, 164.97], ["M9", 156.28, 166.57], ["M9", 156.28, 168.17], ["M9", 156.28, 169.77],  # pad at (148.78, 162.57)
+  ["M9", 156.28, 205.37], ["M9", 156.28, 206.97], ["M9", 156.28, 208.57], ["M9", 156.28, 210.17], ["M9", 156.28, 211.77], ["M9", 156.28, 213.37], ["M9", 156.28, 214.97], ["M9", 156.28, 216.57], ["M9", 156.28, 218.17], ["M9", 156.28, 219.77],  # pad at (148.78, 212.57)
+  ["M9", 156.28, 255.37], ["M9", 156.28, 256.97], ["M9", 156.28, 258.57], ["M9", 156.28, 260.17], ["M9", 156.28, 261.77], ["M9", 156.28, 263.37], ["M9", 156.28, 264.97], ["M9", 156.28, 266.57], ["M9", 156.28, 268.17], ["M9", 156.28, 269.77],  # pad at (148.78, 262.57)
+  ["M9", 199.48, 5.37], ["M9", 199.48, 6.97], ["M9", 199.48, 8.57], ["M9", 199.48, 10.17], ["M9", 199.48, 11.77], ["M9", 199.48, 13.37], ["M9", 199.48, 14.97], ["M9", 199.48, 16.57], ["M9", 199.48, 18.17], ["M9", 199.48, 19.77],  # pad at (198.78, 12.57)
+  ["M9", 199.48, 55.37], ["M9", 199.48, 56.97], ["M9", 199.48, 58.57], ["M9", 199.48, 60.17], ["M9", 199.48, 61.77], ["M9", 199.48, 63.37], ["M9", 199.48, 64.97], ["M9", 199.48, 66.57], ["M9", 199.48, 68.17], ["M9", 199.48, 69.77],  # pad at (198.78, 62.57)
+  ["M9", 199.48, 105.37], ["M9", 199.48, 106.97], ["M9", 199.48, 108.57], ["M9", 199.48, 110.17], ["M9", 199.48, 111.77], ["M9", 199.48, 113.37], ["M9", 199.48, 114.97], ["M9", 199.48, 116.57], ["M9", 199.48, 118.17], ["M9", 199.48, 119.77],  # pad at (198.78, 112.57)
+  ["M9", 199.48, 155.37], ["M9", 199.48, 156.97], ["M9", 199.48, 158.57], ["M9", 199.48, 160.17], ["M9", 199.48, 161.77], ["M9", 199.48, 163.37], ["M9", 199.48, 164.97], ["M9", 199.48, 166.57], ["M9", 199.48, 168.17], ["M9", 199.48, 169.77],  # pad at (198.78, 162.57)
+  ["M9", 199.48, 205.37], ["M9", 199.48, 206.97], ["M9", 199.48, 208.57], ["M9", 199.48, 210.17], ["M9", 199.48, 211.77], ["M9", 199.48, 213.37], ["M9", 199.48, 214.97], ["M9", 199.48, 216.57], ["M9", 199.48, 218.17], ["M9", 199.48, 219.77],  # pad at (198.78, 212.57)
+  ["M9", 199.48, 255.37], ["M9", 199.48, 256.97], ["M9", 199.48, 258.57], ["M9", 199.48, 260.17], ["M9", 199.48, 261.77], ["M9", 199.48, 263.37], ["M9", 199.48, 264.97], ["M9", 199.48, 266.57], ["M9", 199.48, 268.17], ["M9", 199.48, 269.77],  # pad at (198.78, 262.57)
+  ["M9", 242.68, 5.37], ["M9", 242.68, 6.97], ["M9", 242.68, 8.57], ["M9", 242.68, 10.17], ["M9", 242.68, 11.77], ["M9", 242.68, 13.37], ["M9", 242.68, 14.97], ["M9", 242.68, 16.57], ["M9", 242.68, 18.17], ["M9", 242.68, 19.77],  # pad at (248.78, 12.57)
+  ["M9", 242.68, 55.37], ["M9", 242.68, 56.97], ["M9", 242.68, 58.57], ["M9", 242.68, 60.17], ["M9", 242.68, 61.77], ["M9", 242.68, 63.37], ["M9", 242.68, 64.97], ["M9", 242.68, 66.57], ["M9", 242.68, 68.17], ["M9", 242.68, 69.77],  # pad at (248.78, 62.57)
+  ["M9", 242.68, 105.37], ["M9", 242.68, 106.97], ["M9", 242.68, 108.57], ["M9", 242.68, 110.17], ["M9", 242.68, 111.77], ["M9", 242.68, 113.37], ["M9", 242.68, 114.97], ["M9", 242.68, 116.57], ["M9", 242.68, 118.17], ["M9", 242.68, 119.77],  # pad at (248.78, 112.57)
+  ["M9", 242.68, 155.37], ["M9", 242.68, 156.97], ["M9", 242.68, 158.57], ["M9", 242.68, 160.17], ["M9", 242.68, 161.77], ["M9", 242.68, 163.37], ["M9", 242.68, 164.97], ["M9", 242.68, 166.57], ["M9", 242.68, 168.17], ["M9", 242.68, 169.77],  # pad at (248.78, 162.57)
+  ["M9", 242.68, 205.37], ["M9", 242.68, 206.97], ["M9", 242.68, 208.57], ["M9", 242.68, 210.17], ["M9", 242.68, 211.77], ["M9", 242.68, 213.37], ["M9", 242.68, 214.97], ["M9", 242.68, 216.57], ["M9", 242.68, 218.17], ["M9", 242.68, 219.77],  # pad at (248.78, 212.57)
+  ["M9", 242.68, 255.37], ["M9", 242.68, 256.97], ["M9", 242.68, 258.57], ["M9", 242.68, 260.17], ["M9", 242.68, 261.77], ["M9", 242.68, 263.37], ["M9", 242.68, 264.97], ["M9", 242.68, 266.57], ["M9", 242.68, 268.17], ["M9", 242.68, 269.77],  # pad at (248.78, 262.57)
 ]
 
 [[mode]]
