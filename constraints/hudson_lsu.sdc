@@ -28,6 +28,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 if {$mode eq "func"} {
   # functional capture: scan inputs and the clock gates' test pins are closed
   set_case_analysis 0 [get_ports scan_en]
+  # A scan flop takes SI only while its SE pin is 1 (Q = SE ? SI : D), and every SE pin follows scan_en,
+  # so no path from a scan input through an SI pin is taken in functional capture, and the tester reads
+  # scan_out in shift alone. The top's scan ports run the whole die, so at speed they would fail for
+  # nothing; shift mode times them at 10 ns.
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
 } elseif {$mode eq "shift"} {
   # shift: every scan flop loads its scan input and every clock gate is open
   set_case_analysis 1 [get_ports scan_en]

@@ -877,20 +877,20 @@ Outline
      - 137.232 − 1.728 − 13.824 − 1.728
      - 119.952 µm
    * - notch height ``Hn``
-     - 1.752 + 60.48 + 12.0 + 60.48 + 12.168 − 1.728
-     - 145.152 µm
+     - 1.752 + 60.48 + 11.808 + 60.48 + 11.976 − 1.728
+     - 144.768 µm
    * - height ``H``
-     - 145.152 + 1.728 + 54.0 + 12.048 + 60.48 + 1.728
-     - 275.136 µm
+     - 144.768 + 1.728 + 54.0 + 11.856 + 60.48 + 1.728
+     - 274.56 µm
    * - notch share
-     - 119.952 × 145.152 / (287.568 × 275.136)
+     - 119.952 × 144.768 / (287.568 × 274.56)
      - 22.0% of the bounding box
 
 The width is the two upper banks, the 11 µm channel between them and the side margins. The notch ends at the
 ``res`` strip, 1.728 µm clear of it and of ``u_bank2``, and its top lies 1.728 µm below ``u_req``, a row in
 which the request ports' buffers sit. The ``res`` strip is 13.824 µm wide, because at 6.9 µm its vertical
 tracks could not take the results of four banks. The height stacks ``u_bank3``, ``u_bank2`` and ``u_req``
-with 12 µm channels, the widest the specification allows, then ``u_bank0`` and the top margin. The top does
+with channels just under 12 µm, the widest the specification allows, then ``u_bank0`` and the top margin. The top does
 not yet route on this outline (see the run records), so it is not fixed. Margins and channels are rounded to the placement grids of the
 copies they border, which gives the odd thousandths. The side margins and the 1.728 µm at the top and bottom
 keep partition halos off the outline and leave room for the buffer that sign-off asks for on every port.
@@ -995,7 +995,7 @@ The first synthesis fixed ``SLOTS`` and replaced the estimates above with these 
    * - ``lsu_req`` size
      - 280.368 by 54.0 um
    * - outline (``W``, ``H``, ``Xn``, ``Hn``)
-     - 287.568 by 275.136 um, notch 119.952 by 145.152 um
+     - 287.568 by 274.56 um, notch 119.952 by 144.768 um
 
 ``SLOTS`` stays at 8. The synthesized total is 17% under the 104,000 cells of the requirements and the placed
 total 24% over it, because placement buffers every partition port and the top's long wires take

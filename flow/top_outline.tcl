@@ -9,7 +9,9 @@ set top_top_margin 1.728
 set bank_channel_x 11.0
 # Horizontal channels take the specification's widest, 12 um: the one above u_req carries u_bank0's
 # fill, victim and scan nets, the one below it the upper banks' results on their way to the res strip.
-set channel_y 12.0
+# The partitions' positions are snapped up to their grids, which adds up to 0.19 um, so the channel
+# is set a little short of that.
+set channel_y 11.8
 set strip_gap 1.728
 # The res strip takes the results of all four banks and the ld_* registers, about 880 wires that
 # turn down it from the channel above u_bank2; at 6.9 um its vertical tracks overflowed.

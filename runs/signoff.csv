@@ -1,0 +1,18 @@
+name,figure,value
+lsu_bank,bench_cycles,16004
+lsu_bank,bench_load_latency_cycles,10
+lsu_bank,bench_stream_accesses_per_cycle,4
+lsu_bank,bench_stream_end_ns,11347.2
+lsu_bank,bench_stream_start_ns,5280
+lsu_bank,cell_area_um2,2562.54
+lsu_bank,core_area_um2,4690.91
+lsu_bank,die_area_um2,8151.74
+lsu_bank,excepted_endpoints,0
+lsu_bank,exceptions,2
+lsu_bank,hold_slack_ns,0.007614
+lsu_bank,period_ns,1.111
+lsu_bank,power_mw,20.2643
+lsu_bank,setup_slack_ns,0.024115
+lsu_bank,synth_cells,11492
+lsu_bank,timed_endpoints,16220
+lsu_bank,wire_length_um,177719
