@@ -19,9 +19,10 @@ set_clock_uncertainty -setup 30 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # clk and pclk are asynchronous, and every path between them ends on a synchronizer or on a
-# register that a synchronized handshake holds still, so only the wire between them is bounded
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# register that a synchronized handshake holds still, so only the wire between them is bounded, by one
+# period of clk (in shift, the core reset pin's 4.5 ns budget then fits)
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

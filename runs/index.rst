@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run that decided something; its record is the file named in the first column. Slack is the
-worst setup slack at SS, TNS the total negative slack, both in ps after global placement with ideal clocks.
-Hold, overflow and DRC have figures only where a run reached the clock tree and routing.
+worst setup slack at SS and TNS the total negative slack, both in ps: after global placement with ideal
+clocks up to run 09, and on the routed layout from run 10 on (at global route for run 12). Hold, overflow and
+DRC have figures only where a run reached the clock tree and routing.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +169,53 @@ Hold, overflow and DRC have figures only where a run reached the clock tree and 
      - -
      - -
      - 24,064 placed cells
+   * - 10-request-strip-routing
+     - cff66a6
+     - routing
+     - ``lsu_req``
+     - -135.4
+     - -
+     - -
+     - 190 edges at 47.52 um, 0 at 54.0 um
+     - 0
+     - 54.0 um strip
+   * - 11-sram-power-views
+     - 78bf490
+     - sign-off power
+     - ``lsu_bank``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20.2 mW, SRAMs 15.0 mW
+   * - 12-top-first-route
+     - 4b931ed
+     - routing
+     - ``hudson_lsu``
+     - -149.9
+     - -
+     - -32.6
+     - 12,182 tracks
+     - 95,187 router violations
+     - res strip 13.8 um
+   * - 13-first-full-signoff
+     - 11869a4
+     - sign-off
+     - ``lsu_bank``
+     - +24.1
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 18,035 placed cells
+   * - 13-first-full-signoff
+     - cf48d5c
+     - sign-off
+     - ``lsu_req``
+     - -1.0
+     - -1.2
+     - +1.1
+     - 0
+     - 0
+     - 49,401 placed cells

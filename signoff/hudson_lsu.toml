@@ -103,12 +103,6 @@ reason = "the core reset pin is synchronized as data by two flops before any reg
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift both synchronizer flops take their scan inputs, so the pin reaches no capture"
-
-[[crossing]]
-scheme = "other"
 from = ["presetn"]
 reason = "the APB reset pin goes straight to u_req, which synchronizes it into pclk and clk under its own sign-off"
 

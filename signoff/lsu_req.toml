@@ -75,17 +75,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after the floorplan, so the RTL ties scan_out low"
 
+[[retimed]]
+registers = ["u_lanes.*"]
+reason = "synthesis rewrites the next-state logic of 45 lane registers (the pending flags and missing-line bits, which hold equal values from reset on) so that the register match fails; the equiv check proves the final netlist equal to the RTL"
+
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
 reason = "the APB reset pin is synchronized as data into pclk before any register reads it"
-
-[[crossing]]
-scheme = "other"
-from = ["presetn"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan inputs, so the pin reaches no capture"
 
 [[crossing]]
 scheme = "reset"
