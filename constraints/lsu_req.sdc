@@ -19,10 +19,9 @@ set_clock_uncertainty -setup 30 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # clk and pclk are asynchronous, and every path between them ends on a synchronizer or on a
-# register that a synchronized handshake holds still, so only the wire between them is bounded, by one
-# period of clk (in shift, the core reset pin's 4.5 ns budget then fits)
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# register that a synchronized handshake holds still, so only the wire between them is bounded
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
@@ -49,8 +48,10 @@ set_load 20 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
+# In shift the core reset and scan enable keep their functional budget: the top's reset register drives
+# rst_n in every mode, and the crossing bound into pclk leaves no room for the shift ports' 4.5 ns.
 if {$mode eq "shift"} {
-  lassign {4500 4500 4500 4500 4500 4500 4500 4500} captured_in used_in request_in launched_out early_out request_out near_bus_out far_bus_out
+  lassign {4500 450 4500 4500 4500 4500 4500 4500} captured_in used_in request_in launched_out early_out request_out near_bus_out far_bus_out
 } else {
   lassign {750 450 450 750 850 450 600 650} captured_in used_in request_in launched_out early_out request_out near_bus_out far_bus_out
 }

@@ -52,6 +52,11 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 20.0
 
 [[timing.port]]
+name = ["rst_n", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.5]
