@@ -1,4 +1,14 @@
 name,figure,value
+hudson_lsu,bench_cycles,16004
+hudson_lsu,bench_load_latency_cycles,10
+hudson_lsu,bench_stream_accesses_per_cycle,4
+hudson_lsu,bench_stream_end_ns,11347.2
+hudson_lsu,bench_stream_start_ns,5280
+hudson_lsu,cell_area_um2,2871.91
+hudson_lsu,core_area_um2,77671.7
+hudson_lsu,die_area_um2,78954.7
+hudson_lsu,synth_cells,6519
+hudson_lsu,wire_length_um,728311
 lsu_bank,bench_cycles,16004
 lsu_bank,bench_load_latency_cycles,10
 lsu_bank,bench_stream_accesses_per_cycle,4

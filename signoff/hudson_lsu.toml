@@ -103,6 +103,20 @@ reason = "the core reset pin is synchronized as data by two flops before any reg
 
 [[crossing]]
 scheme = "other"
+from = ["u_reset.req_rst_n"]
+to = ["u_req.rst_n"]
+modes = ["func"]
+reason = "u_req takes the synchronized core reset on clk and synchronizes it again into pclk under its own sign-off"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in", "u_req.scan_in"]
+modes = ["func"]
+reason = "in functional capture scan_en holds every SE pin at 0, so no scan input reaches a capture; shift mode times the scan ports"
+
+[[crossing]]
+scheme = "other"
 from = ["presetn"]
 reason = "the APB reset pin goes straight to u_req, which synchronizes it into pclk and clk under its own sign-off"
 
