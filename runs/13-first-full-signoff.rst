@@ -69,7 +69,7 @@ meet it; the bound is now one period of ``clk``. A crossing entry for ``presetn`
 because sign-off does not search the shift mode; it is removed, at the top too. The register match of
 ``rtl`` fails on 45 lane registers whose next-state logic synthesis rewrote, while ``equiv`` proves the
 netlist equal to the RTL; the lanes are listed under ``[[retimed]]``. The ``exceptions`` failure named a line
-that had moved while the run read an edited SDC. ``--only crossings`` and ``--only rtl`` then passed on the corrected configuration; the slack check with the corrected shift budget was still running when this record was written.
+that had moved while the run read an edited SDC. ``--only crossings`` and ``--only rtl`` then passed on the corrected configuration, and ``--only slack`` left only the 1.0 ps of setup in func (listed as pending).
 
 What stays open at the request partition is its electrical check and the 1.0 ps of setup. The strip is
 routed without repair at global route (run 10), and its ECO repairs setup and hold only, so 17 slot bus
