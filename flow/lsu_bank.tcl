@@ -29,10 +29,12 @@ set macro_strap_pitch 2.16
 # bus pins on every track of their one layer
 set pin_track_step 1
 set macro_row_bottom [um [expr {$bank_height - $core_margin - 33.6 - $macro_halo_y}]]
+# The slot bus takes the whole edge first, so that u_bank3's copy crosses u_bank2 on every M7 track
+# there (about 11.5 bits a micron against 13.8 free tracks between the top's straps). Status, fill
+# and victim pins then take the free tracks between its bits over the end nearest the fill strip, so
+# that no stretch of the edge has a pin on more than about three tracks in four.
 set pin_rules [list \
   {bottom 2 6 {M5} {clk rst_n scan_en bank_id* scan_in* scan_out*}} \
-  {bottom 6 98 {M5} {slot_new* rel* slot_bus*}} \
-  {bottom 98 102 {M5} {out_served* out_complete* out_miss* out_row1* bank_ready}} \
-  {bottom 102 117 {M5} {fill_*}} \
-  {bottom 117 132 {M5} {vic_*}} \
+  {bottom 6 132 {M5} {slot_new* rel* slot_bus*}} \
+  {bottom 40 132 {M5} {out_served* out_complete* out_miss* out_row1* bank_ready fill_* vic_*}} \
   [list left 2 [um [expr {$macro_row_bottom - 1}]] {M4} {ok_out* ok_in* res_valid* res_id* res_data*}]]
