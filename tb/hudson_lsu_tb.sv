@@ -8,9 +8,12 @@ module hudson_lsu_tb;
   localparam int SWEEP_CYCLES = 128;
   localparam int SWEEP_LIMIT = 140;
   localparam int HIT_LATENCY = 8;
+  localparam int LANE_ENTRIES = 8;
+  localparam int BANKS = 4;
+  localparam int SWEEP_GROUPS = 6;
   localparam int LATENCY_LIMIT = 11;
   localparam int WINDOW_CYCLES = 1000;
-  localparam int WATCHDOG_CYCLES = 100000;
+  localparam int WATCHDOG_CYCLES = 200000;
   localparam int EVICT_HOLD_CYCLES = 200;
   localparam int STREAM_LOADS = 2400;
   localparam int STREAM_CYCLES = 2000;
@@ -155,6 +158,7 @@ module hudson_lsu_tb;
   int max_latency;
   int measured_loads;
   longint last_result_edge [PORTS];
+  longint returned_at [PORTS][logic [7:0]];
 
   int miss_ready_percent;
   int miss_take_limit;
@@ -449,6 +453,7 @@ module hudson_lsu_tb;
       end else if (core_state == CORE_RUN || core_state == CORE_GRACE) begin
         activity_edge = cycle;
         last_result_edge[p] = cycle + 1;
+        returned_at[p][id] = cycle + 1;
         message = board.result(p, id, data, cycle + 1, access);
         if (trace) begin
           $display("%0d result port %0d id %02h data %016h", cycle + 1, p, id, data);
@@ -1314,6 +1319,13 @@ module hudson_lsu_tb;
     end
   endtask
 
+  // result edge of a port's latest access (back 0) or of one accepted before it
+  function automatic longint returned_edge(input int port, input int back);
+    logic [7:0] id;
+    id = board.recent[port][board.recent[port].size() - 1 - back].id;
+    return returned_at[port].exists(id) ? returned_at[port][id] : -1;
+  endfunction
+
   task automatic final_check(input logic exact_counters = 1'b1);
     latency_probes();
     drain();
@@ -1770,6 +1782,7 @@ module hudson_lsu_tb;
 
     miss_line_probes();
     miss_order_probes();
+    late_request_probes();
     for (int round = 0; round < 2; round++) begin
       replay_before_fill_probe(round);
     end
@@ -1902,6 +1915,64 @@ module hudson_lsu_tb;
                          order.size(), miss_trace[k][41:40], miss_trace[k][39:0], ports[k], order[k]));
         end
       end
+    end
+  endtask
+
+  // four loads of one line miss behind a held miss port and a fifth from one port follows an edge later,
+  // so its request still waits in the block when the fill for the first completes the other four
+  // the fifth stays held until its own request leaves, so the loads its port offers meanwhile cannot take
+  // its lane entry, and its request still names it
+  // the late port releases eleven accesses a round, so over eight rounds the fifth load lands in every lane
+  // entry of every port
+  task automatic late_request_probes();
+    line_t hit_line;
+    line_t line;
+    address_t address;
+    logic [41:0] expected [$];
+    longint origin;
+    int late;
+    int waited;
+    hit_line = {27'h345_0000, 7'd107};
+    load_line(hit_line, 1);
+    drain();
+    for (int round = 0; round < LANE_ENTRIES * PORTS; round++) begin
+      late = round / LANE_ENTRIES;
+      line = {27'h346_0000 + 27'(round), 7'(108 + round % 16)};
+      way_hint[line] = round % WAYS;
+      expected.delete();
+      miss_trace.delete();
+      miss_ready_percent = 0;
+      origin = cycle + 4;
+      before_edge(origin);
+      for (int p = 0; p < PORTS; p++) begin
+        address = {line, 6'(16 * p + 4)};
+        expected.push_back({2'(p), address});
+        issue(p, address, 2'd2, 1'b0);
+      end
+      before_edge(origin + 1);
+      address = {line, 6'(16 * late + 8)};
+      expected.push_back({2'(late), address});
+      issue(late, address, 2'd2, 1'b0);
+      wait_ports_idle();
+      for (int p = 0; p < PORTS; p++) begin
+        check_edge(p, (p == late) ? origin + 1 : origin);
+      end
+      cycles(30);
+      miss_take_limit = 1;
+      miss_ready_percent = 100;
+      waited = 0;
+      while (miss_take_limit != 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_fills_done();
+      for (int k = 0; k < LANE_ENTRIES + 1; k++) begin
+        issue(late, {hit_line, 6'(8 * (k % 8))}, 2'd3, 1'b0);
+      end
+      cycles(60);
+      miss_take_limit = -1;
+      drain();
+      check_miss_trace(expected, $sformatf("late request round %0d", round));
     end
   endtask
 
@@ -2438,9 +2509,19 @@ module hudson_lsu_tb;
     final_check();
   endtask
 
-  // every set and way filled three times, with a flipping half of the lines written in between
+  // every set and way filled six times, with a flipping half of the lines written after each of the first
+  // two fills and every line after the next three, each line in one bank only, so that every dirty flop of
+  // every bank is set alone once
   function automatic line_t sweep_line(input int group, input int set, input int way);
     return {27'h510_0000 + 27'(group * WAYS + way), 7'(set)};
+  endfunction
+
+  function automatic logic sweep_written(input int group, input int set, input int way);
+    return (group < 2) ? ((set + way + group) % 2 == 0) : 1'b1;
+  endfunction
+
+  function automatic int sweep_bank(input int group, input int set, input int way);
+    return (group < 2) ? (set + way) % BANKS : (set + way + group - 1) % BANKS;
   endfunction
 
   task automatic dirty_sweep();
@@ -2448,9 +2529,11 @@ module hudson_lsu_tb;
     longint start_evictions;
     int expected;
     int set;
+    int offset;
+    logic [1:0] size;
     int missing;
     int wrong;
-    for (int group = 0; group < 3; group++) begin
+    for (int group = 0; group < SWEEP_GROUPS; group++) begin
       start_evictions = evictions_seen;
       for (int n = 0; n < SETS; n++) begin
         set = (group == 2) ? SETS - 1 - n : n;
@@ -2467,7 +2550,7 @@ module hudson_lsu_tb;
         for (set = 0; set < SETS; set++) begin
           for (int w = 0; w < WAYS; w++) begin
             line = sweep_line(group - 1, set, w);
-            if ((set + w + group - 1) % 2 == 0) begin
+            if (sweep_written(group - 1, set, w)) begin
               expected++;
               if (!evicted_lines.exists(line)) begin
                 if (missing == 0) begin
@@ -2489,12 +2572,13 @@ module hudson_lsu_tb;
         end
       end
 
-      if (group < 2) begin
+      if (group < SWEEP_GROUPS - 1) begin
         for (set = 0; set < SETS; set++) begin
           for (int w = 0; w < WAYS; w++) begin
-            if ((set + w + group) % 2 == 0) begin
-              issue((set + w) % PORTS, {sweep_line(group, set, w), 6'((set * 7 + w * 13) % 57)}, 2'((set + w) % 4),
-                    1'b1, random64());
+            if (sweep_written(group, set, w)) begin
+              size = 2'((set + w + group) % 4);
+              offset = 16 * sweep_bank(group, set, w) + (set * 7 + w * 13) % (17 - access_bytes(size));
+              issue((set + w) % PORTS, {sweep_line(group, set, w), 6'(offset)}, size, 1'b1, random64());
             end
           end
         end
@@ -2621,7 +2705,11 @@ module hudson_lsu_tb;
     startup();
     late_fill_probes();
     latency_probes();
+    second_slot_merge_probes();
+    disjoint_row_probes();
     window_probes();
+    cancelled_head_probes();
+    pile_up_probes();
     replay_slot_probes();
     run_random(300, 50, 2, 1, 70);
     final_check();
@@ -2750,6 +2838,181 @@ module hudson_lsu_tb;
       if (expected_lines.exists(base + 60)) begin
         fail($sformatf("the split store at %010h gave no replay request", base + 60));
         expected_lines.delete(base + 60);
+      end
+    end
+  endtask
+
+  // loads of ports 1 to 3 wait behind an older store in their first slots, so the next loads of all four
+  // ports are written at one edge, three of them into second slots, and must still merge on their row
+  task automatic second_slot_merge_probes();
+    line_t line;
+    address_t blocked;
+    address_t shared;
+    longint origin;
+    for (int round = 0; round < 2; round++) begin
+      line = {27'h380_0000 + 27'(round), 7'(50 + round)};
+      blocked = {line, 6'd0};
+      shared = {line, 6'd16};
+      load_line(line, round);
+      drain();
+
+      origin = cycle + 4;
+      issue_at(origin, 0, blocked, 2'd3, 1'b1, random64());
+      issue(1, blocked, 2'd3, 1'b0, 64'd0, HIT_LATENCY + 1, 1'b1);
+      issue(2, blocked + 40'd4, 2'd2, 1'b0, 64'd0, HIT_LATENCY + 1, 1'b1);
+      issue(3, blocked + 40'd6, 2'd1, 1'b0, 64'd0, HIT_LATENCY + 1, 1'b1);
+      issue_at(origin + 1, 0, shared, 2'd2, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+      issue(1, shared + 40'd8, 2'd3, 1'b0, 64'd0, HIT_LATENCY + 1, 1'b1);
+      issue(2, shared + 40'd4, 2'd2, 1'b0, 64'd0, HIT_LATENCY + 1, 1'b1);
+      issue(3, shared + 40'd6, 2'd1, 1'b0, 64'd0, HIT_LATENCY + 1, 1'b1);
+      settle();
+      for (int p = 0; p < PORTS; p++) begin
+        check_edge(p, origin + 1);
+      end
+    end
+  endtask
+
+  // a store waits in a port's second slot behind that port's blocked load, and a younger load from another
+  // port starts in the store's row at bytes the store does not write and ends in the next row
+  // the two do not clash, so the load returns at the hit latency
+  task automatic disjoint_row_probes();
+    line_t line;
+    address_t blocked;
+    address_t row;
+    longint origin;
+    line = {27'h382_0000, 7'd52};
+    blocked = {line, 6'd0};
+    row = {line, 6'd16};
+    load_line(line, 3);
+    drain();
+    for (int older = 1; older < PORTS; older++) begin
+      for (int younger = 0; younger < PORTS; younger++) begin
+        if (younger == older) begin
+          continue;
+        end
+        origin = cycle + 4;
+        issue_at(origin, 0, blocked, 2'd3, 1'b1, random64());
+        issue(older, blocked, 2'd2, 1'b0, 64'd0, HIT_LATENCY + 1, 1'b1);
+        issue_at(origin + 1, older, row, 2'd3, 1'b1, random64());
+        issue_at(origin + 2, younger, row + 40'd12, 2'd3, 1'b0, 64'd0, HIT_LATENCY, 1'b1);
+        settle();
+        if (younger != 0) begin
+          check_edge(0, origin);
+        end
+        check_edge(older, origin + 1);
+        check_edge(younger, origin + 2);
+      end
+    end
+  endtask
+
+  // a split load misses its second line, and a load of its first row one edge later is cancelled and held
+  // behind it with no missing line, beside a load that misses on a rival line of the first line's set
+  // the rival's fill takes the first line's way and is offered while the split load replays, so the
+  // cancelled load, then the eligible held head, must replay before that fill and hit
+  task automatic cancelled_head_probes();
+    line_t first;
+    line_t rival;
+    address_t split;
+    address_t cancelled;
+    address_t missed;
+    logic [41:0] expected [$];
+    int ports [3];
+    longint origin;
+    for (int round = 0; round < 2; round++) begin
+      first = {27'h390_0000 + 27'(round), 7'(61 + 4 * round)};
+      rival = {27'h391_0000 + 27'(round), 7'(61 + 4 * round)};
+      split = {first, 6'd60};
+      cancelled = {first, 6'd48};
+      missed = {rival, 6'd8};
+      if (round == 0) begin
+        ports = '{0, 1, 2};
+      end else begin
+        ports = '{3, 0, 2};
+      end
+      load_line(first, 2 * round);
+      drain();
+      way_hint[first + line_t'(1)] = 1;
+      way_hint[rival] = 2 * round;
+      expected_lines[split] = 2'b10;
+
+      miss_trace.delete();
+      origin = cycle + 4;
+      issue_at(origin, ports[0], split, 2'd3, 1'b0);
+      issue_at(origin + 1, ports[1], cancelled, 2'd3, 1'b0);
+      issue(ports[2], missed, 2'd3, 1'b0);
+      drain();
+      check_edge(ports[0], origin);
+      check_edge(ports[1], origin + 1);
+      check_edge(ports[2], origin + 1);
+      expected.delete();
+      expected.push_back({2'(ports[0]), split});
+      expected.push_back({2'(ports[2]), missed});
+      check_miss_trace(expected, $sformatf("cancelled head round %0d", round));
+      if (expected_lines.exists(split)) begin
+        fail($sformatf("cancelled head round %0d: the split load at %010h gave no replay request", round, split));
+        expected_lines.delete(split);
+      end
+    end
+  endtask
+
+  // a load that misses stops releasing, and loads accepted meanwhile wait in first and second slots
+  // once it has been replayed, loads that share one row in each bank go together, each port's older first
+  // every port first waits with two loads, port 1's second crossing into the row of the others' second
+  // loads, and then port 3's only load shares its row with port 1's second, so it goes one cycle before it
+  task automatic pile_up_probes();
+    line_t line;
+    line_t missed;
+    address_t rows [BANKS];
+    longint origin;
+    for (int round = 0; round < 2; round++) begin
+      line = {27'h3A0_0000 + 27'(round), 7'(70 + round)};
+      load_line(line, 1);
+      drain();
+      for (int b = 0; b < BANKS; b++) begin
+        rows[b] = {line, 6'(16 * b)};
+      end
+
+      missed = {27'h3A1_0000 + 27'(round), 7'(74 + round)};
+      fills_allowed = 0;
+      origin = cycle + 4;
+      issue_at(origin, 2, {missed, 6'd0}, 2'd3, 1'b0);
+      before_edge(origin + 10);
+      for (int p = 0; p < PORTS; p++) begin
+        issue(p, rows[3] + 40'(4 * p), 2'd2, 1'b0);
+      end
+      before_edge(origin + 11);
+      issue(0, rows[2], 2'd3, 1'b0);
+      issue(1, rows[1] + 40'd12, 2'd3, 1'b0);
+      issue(2, rows[2] + 40'd8, 2'd3, 1'b0);
+      issue(3, rows[2] + 40'd4, 2'd2, 1'b0);
+      wait_ports_idle();
+      cycles(8);
+      fills_allowed = -1;
+      drain();
+      for (int p = 0; p < PORTS; p++) begin
+        check_edge(p, origin + 11);
+        if (returned_edge(p, 1) != returned_edge(0, 1) || returned_edge(p, 0) != returned_edge(0, 1) + 1) begin
+          fail($sformatf("pile up round %0d: port %0d returned its loads at edges %0d and %0d, port 0 its first at %0d",
+                         round, p, returned_edge(p, 1), returned_edge(p, 0), returned_edge(0, 1)));
+        end
+      end
+
+      missed = {27'h3A2_0000 + 27'(round), 7'(74 + round)};
+      fills_allowed = 0;
+      origin = cycle + 4;
+      issue_at(origin, 0, {missed, 6'd0}, 2'd3, 1'b0);
+      issue_at(origin + 10, 1, rows[0], 2'd3, 1'b0);
+      issue_at(origin + 11, 1, rows[3] + 40'd8, 2'd3, 1'b0);
+      issue(3, rows[3], 2'd3, 1'b0);
+      wait_ports_idle();
+      cycles(8);
+      fills_allowed = -1;
+      drain();
+      check_edge(1, origin + 11);
+      check_edge(3, origin + 11);
+      if (returned_edge(3, 0) != returned_edge(1, 1) || returned_edge(1, 0) != returned_edge(1, 1) + 1) begin
+        fail($sformatf("pile up round %0d: port 1 returned its loads at edges %0d and %0d, port 3 at %0d with the first",
+                       round, returned_edge(1, 1), returned_edge(1, 0), returned_edge(3, 0)));
       end
     end
   endtask
