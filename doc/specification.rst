@@ -683,23 +683,23 @@ channel into each near bank, and results reach the notch from both arms. Coordin
 
 ::
 
-   y=250.9   +--------------------------+----+--------------------------+--+
-             | u_bank0 MY               |    | u_bank1 R0               |  |
-   y=188.7   +--------------------------+    +--------------------------+  |
-             |       channel, 7 um                    [fill stage 0]       |
-   y=181.7   +----------------------------------------------------------+  |
-   APB, scan |                         u_req R0                         |  |
-   y=136.9   +----------------------------------------------------------+  |
-   y=135.2   +-- request ports ------+---+------------------------+-----+  |
-                                     |   | channel, 7 um          |     |  |
-                                     |   +------------------------+     |  | <- miss,
-               notch                 |res| u_bank2 MX             |fill |  |    fill,
-               (register file)       |   +------------------------+strip|  |    evict
-                                load |   | channel, 7 um          |     |  |
-                             results |   +------------------------+     |  |
-                                     |   | u_bank3 MX             |     |  |
-   y=0                               +---+------------------------+-----+--+
-             x=0                 x=126.9 x=137.2              x=272.0    x=287.6
+   y=272.8   +-------------------------+-----+-------------------------+--+
+             | u_bank0 MY              |merge| u_bank1 R0              |  |
+   y=212.4   +-------------------------+-----+-------------------------+  |
+             |      channel, 11.9 um                                   |  |
+   y=200.5   +---------------------------------------------------------+  |
+   APB, scan |                        u_req R0                         |f |
+   y=146.5   +---------------------------------------------------------+i |
+   y=143.0   +-- request ports ----+---+---------------------------+   |l | <- miss,
+                                   |   | channel, 12.0 um          |   |l |    fill,
+                                   |   +---------------------------+   |  |    evict
+               notch               |res| u_bank2 MX                |   |s |
+               (register file)     |   +---------------------------+   |t |
+                              load |   | channel, 11.8 um          |   |r |
+                           results |   +---------------------------+   |i |
+                                   |   | u_bank3 MX                |   |p |
+   y=0                             +---+---------------------------+---+--+
+             x=0               x=121.7 x=140.7                 x=275.5  x=303.1
 
 .. list-table::
    :header-rows: 1
@@ -711,44 +711,64 @@ channel into each near bank, and results reach the notch from both arms. Coordin
      - pins
    * - ``u_bank0``
      - MY
-     - (3.480, 188.736)
+     - (6.936, 212.352)
      - bus edge at the bottom, results on the right edge
    * - ``u_bank1``
      - R0
-     - (149.328, 188.736)
+     - (152.784, 212.352)
      - bus edge at the bottom, results on the left edge
    * - ``u_req``
      - R0
-     - (3.456, 136.896)
+     - (6.912, 146.496)
      - Requests on the lower edge over the notch. Slot bus copies 0 and 1 on the upper edge under their
-       banks, copy 2 on the lower edge over ``u_bank2``. Fill and miss on the lower edge over the fill
-       strip. APB, scan and clocks on the left edge.
+       banks, copy 2 on the lower edge over ``u_bank2``. Fill and miss on the lower edge right of
+       ``u_bank2``. APB, scan and clocks on the left edge.
    * - ``u_bank2``
      - MX
-     - (137.232, 69.240)
+     - (140.688, 74.040)
      - bus edge at the top, results on the left edge
    * - ``u_bank3``
      - MX
-     - (137.232, 1.752)
+     - (140.688, 1.752)
      - bus edge at the top, results on the left edge
 
-A bank's layout has its bus edge at the bottom and its result edge at the left. The bus edge takes the slot
-bus, release vector, outcomes and status, then the fill and victim signals toward its outer end, on M3 and
-M5. The result edge drives the four ports' results and the completion exchange on M4 and M6.
+A bank's layout has its bus edge at the bottom and its result edge at the left. The slot bus takes the bus edge
+from 6 to 132 µm on every M5 track it needs, and the outcomes, status, fill and victim signals take the free
+tracks between its bits from 40 µm on. The result edge drives the four ports' results and the completion
+exchange on M4. Each edge keeps one layer, because a mirrored copy lands its pins on the top's tracks only for
+one layer of each direction.
 
-The top's own logic sits in two strips and one region. The ``res`` strip, 6.9 µm wide along the vertical
-notch edge (``x`` from 128.6 to 135.5), holds the result combine and the ``ld`` registers. The results of
-``u_bank0`` and ``u_bank1`` cross ``u_req`` on M7 to reach it. The ``fill`` strip, 10.4 µm wide along the
-outer long edge (``x`` from 273.7 to 284.1, below ``u_req``), holds the fill register, the evict buffer, the
-miss register stage and the fill stages of banks 1 to 3. ``u_bank0``'s fill pins lie at its outer end, about
-400 µm of wire from the fill strip, so its fill stage is held in the channel above ``u_req`` between
-``x = 200`` and ``x = 240``, about halfway along that wire and short of ``u_bank1``'s fill and victim pins.
+The lower banks stand one bank channel left of ``u_bank1``. Placed exactly under it, the second and third bus
+copies would leave ``u_req`` at the same places on both of its edges, and its global route overflowed there.
+The top's own logic sits in two strips and two regions:
+
+- The ``res`` strip, 13.8 µm wide along the vertical notch edge (``x`` from 125.1 to 139.0), holds the result
+  combine and the ``ld`` registers. It lies under the channel between the upper banks, where their results
+  come down over ``u_req`` on M7.
+- The ``merge`` region in the channel between the upper banks holds the gates of the result combine that read
+  only ``u_bank0`` and ``u_bank1`` (279 of its 597 gates). Synthesis merges those two banks first, so one wire
+  a bit comes down over ``u_req`` instead of two.
+- The ``fill`` strip, 10.4 µm wide along the outer long edge (``x`` from 289.3 to 299.7), runs the whole height
+  beside ``u_bank1`` and ``u_req``. It holds the fill register, the evict buffer, the miss register stage and the
+  fill stages of banks 1 to 3, and its wires reach the channels above and below ``u_req`` without crossing it.
+- ``u_bank0``'s fill pins lie at its outer end, about 400 µm of wire from the fill strip, so its fill stage is
+  held halfway, in the channel below ``u_req`` between ``x = 200`` and ``x = 240``. Its fill wires then cross
+  ``u_req`` on M7, and the end of the channel above ``u_req`` at the fill strip carries only ``u_bank0``'s
+  victim wires beside ``u_bank1``'s fill and victim wires.
 
 The top's ports follow the notch: requests on the horizontal notch edge, facing ``u_req``'s request pins,
-load results on the vertical notch edge, miss, fill and evict on the outer long edge (``x = 287.6``) below
-``u_req``, and APB, scan, clocks and resets on the far short edge (``x = 0``, top arm). Channels between
-partitions are 7 µm between rows and 11 µm between the upper banks, within the 12 µm allowed. Pins are
-placed by script from these rules.
+load results on the vertical notch edge, miss, fill and evict on the outer long edge (``x = 303.1``), and
+APB, scan, clocks and resets on the far short edge (``x = 0``, top arm). On the far short edge, ``u_req``'s
+APB and scan ports face its pins, the scan ports of the lower banks lie just above the notch and run along
+it, and the top's own and the upper banks' scan ports, clock and reset lie within the channel above ``u_req``.
+The ports on the notch edges stand 48 nm inside them, because the router takes the notch as an obstruction.
+The rows between the notch's top edge and ``u_req``'s halo (3.456 µm) hold the request ports' buffers, and
+the left margin (6.9 µm) those of the APB and scan ports. Over the part of ``u_req`` that overhangs the notch,
+M7 is kept from signal routing: no net of the top needs it there, and global routing used it as a way up from
+the rows along the notch for nets that then crowded the notch corner.
+
+Channels between partitions are 11.1 µm between the upper banks and 11.8 to 12.0 µm between rows, within the
+12 µm allowed. Pins are placed by script from these rules.
 
 Slot bus crossings
 ^^^^^^^^^^^^^^^^^^
@@ -871,37 +891,40 @@ Outline
      - sum (µm)
      - value
    * - width ``W``
-     - 3.480 + 134.784 + 11.064 + 134.784 + 3.456
-     - 287.568 µm
+     - 6.936 + 134.784 + 11.064 + 134.784 + 1.728 + 10.368 + 3.456
+     - 303.12 µm
    * - notch width ``Xn``
-     - 137.232 − 1.728 − 13.824 − 1.728
-     - 119.952 µm
+     - 140.688 − 1.728 − 13.824 − 3.456
+     - 121.68 µm
    * - notch height ``Hn``
-     - 1.752 + 60.48 + 11.808 + 60.48 + 11.976 − 1.728
-     - 144.768 µm
+     - 1.752 + 60.48 + 11.808 + 60.48 + 11.976 − 3.456
+     - 143.04 µm
    * - height ``H``
-     - 144.768 + 1.728 + 54.0 + 11.856 + 60.48 + 1.728
+     - 143.04 + 3.456 + 54.0 + 11.856 + 60.48 + 1.728
      - 274.56 µm
    * - notch share
-     - 119.952 × 144.768 / (287.568 × 274.56)
-     - 22.0% of the bounding box
+     - 121.68 × 143.04 / (303.12 × 274.56)
+     - 20.9% of the bounding box
 
-The width is the two upper banks, the 11 µm channel between them and the side margins. The notch ends at the
-``res`` strip, 1.728 µm clear of it and of ``u_bank2``, and its top lies 1.728 µm below ``u_req``, a row in
-which the request ports' buffers sit. The ``res`` strip is 13.824 µm wide, because at 6.9 µm its vertical
-tracks could not take the results of four banks. The height stacks ``u_bank3``, ``u_bank2`` and ``u_req``
-with channels just under 12 µm, the widest the specification allows, then ``u_bank0`` and the top margin. The top does
-not yet route on this outline (see the run records), so it is not fixed. Margins and channels are rounded to the placement grids of the
-copies they border, which gives the odd thousandths. The side margins and the 1.728 µm at the top and bottom
-keep partition halos off the outline and leave room for the buffer that sign-off asks for on every port.
+The width is the two upper banks, the 11 µm channel between them, the left margin of 6.9 µm for the buffers
+of ``u_req``'s APB and scan ports, and the fill strip beside ``u_bank1`` and ``u_req``. The lower banks stand
+one bank channel left of ``u_bank1`` (below). The notch ends 1.728 µm short of the ``res`` strip, which is
+13.824 µm wide because at 6.9 µm its vertical tracks could not take the results of four banks, and the notch's
+edges lie 3.456 µm from the ``res`` strip and from ``u_req``, rows in which the ports' buffers sit. The height
+stacks ``u_bank3``, ``u_bank2`` and ``u_req`` with channels just under 12 µm, the widest the specification
+allows, then ``u_bank0`` and the top margin. Margins and channels are rounded to the placement grids of the
+copies they border, which gives the odd thousandths. The notch takes 20.9% of the bounding box, a little under
+the quarter of the plan, because the fill strip now runs the whole height at the outer edge.
 
 Slot bus width
 ^^^^^^^^^^^^^^
 
 A slot record is 36 + 36 + 32 + 64 + 1 + 2 + 8 = 179 bits, so the bus is 8 × 179 = 1,432 bits at 8 slots and
-2,148 at 12. Over ``u_bank2`` M7 gives 134.784 / 0.064 = 2,106 tracks. The copy for ``u_bank3`` takes 1,432 bus
-bits and 8 ``slot_new`` bits (68%), and with ``u_bank3``'s release vector, outcomes and completion exchange
-about 1,500 (71%). The rest is left for the M7 landing of the top's grid. At 9 slots the crossing would need
+2,148 at 12. Over ``u_bank2`` M7 gives 134.784 / 0.064 = 2,106 tracks, of which the top's M7 supply straps
+(two of 0.544 µm every 10.8 µm) take about 12%. The copy for ``u_bank3`` takes 1,432 bus bits and 8 ``slot_new``
+bits, and with ``u_bank3``'s release vector, outcomes and completion exchange about 1,500. A bank's bus pins
+therefore span 126 µm of its edge, 1,970 tracks or about 1,730 between the straps (87% taken). With the
+first pin rule, which kept them within 92 µm, the crossing had 1,437 tracks for 1,465 nets and overflowed. At 9 slots the crossing would need
 77% and at 12 slots 2,160 tracks, more than there are, so a count above 8 needs the crossing to ``u_bank3``
 planned again.
 

@@ -33,7 +33,7 @@ OUTLINE_hudson_lsu := top_outline.tcl
 OUTLINE_FILES_lsu_bank := flow/partition_outlines.tcl
 OUTLINE_FILES_lsu_req := flow/partition_outlines.tcl flow/top_outline.tcl
 OUTLINE_FILES_hudson_lsu := flow/partition_outlines.tcl flow/top_outline.tcl
-FLOORPLAN_EXTRA_hudson_lsu := flow/top_blocks.tcl flow/pdn_top.tcl
+FLOORPLAN_EXTRA_hudson_lsu := flow/top_blocks.tcl flow/pdn_top.tcl flow/top_edges.tcl
 
 FLOORPLAN_SCRIPTS := $(addprefix flow/,read_lef.tcl read_liberty.tcl floorplan.tcl \
   scan_swap.tcl pins.tcl macro_row.tcl pdn_partition.tcl)
@@ -171,7 +171,7 @@ TOP_STAGE_INPUTS := $(SDC_hudson_lsu) flow/read_corners.tcl $(OUTLINE_FILES_huds
   $(foreach view,ss ff,$(subst @CORNER@,$(view),$(BLOCK_LIBS_hudson_lsu)))
 TOP_BLOCK_GDS := $(foreach level,$(PARTITIONS),$(FLOW_OUT)/$(level)/$(level).gds)
 
-.PHONY: cts-hudson_lsu route-hudson_lsu finish-hudson_lsu
+.PHONY: cts-hudson_lsu route-hudson_lsu eco-hudson_lsu finish-hudson_lsu
 
 # The clock at each partition's pin plus its view's insertion delay, against the top's registers, at SS
 # and FF in a session each: $(1) is the stage's database, $(2) the parasitics it adds.
@@ -197,9 +197,16 @@ route-hudson_lsu: cts-hudson_lsu
 	  "$(TOP_OUT)/route.odb" \
 	  $(PNR_RUN) flow/route.tcl
 
-finish-hudson_lsu: route-hudson_lsu
-	@$(TOP_STAGE_ENV) $(STAGE) $(TOP_OUT)/finish.sha256 \
-	  "$(TOP_OUT)/route.odb $(TOP_STAGE_INPUTS) flow/finish.tcl" \
+# timing repair on the routed top's extracted wires, as at the partitions
+eco-hudson_lsu: route-hudson_lsu
+	@$(TOP_STAGE_ENV) ECO_REPAIR=$(ECO_REPAIR) $(STAGE) $(TOP_OUT)/eco.sha256 \
+	  "$(TOP_OUT)/route.odb $(TOP_STAGE_INPUTS) flow/eco.tcl $(ECO_REPAIR)" \
+	  "$(TOP_OUT)/eco.odb" \
+	  $(PNR_RUN) flow/eco.tcl
+
+finish-hudson_lsu: eco-hudson_lsu
+	@$(TOP_STAGE_ENV) FINISH_FROM=eco $(STAGE) $(TOP_OUT)/finish.sha256 \
+	  "$(TOP_OUT)/eco.odb $(TOP_STAGE_INPUTS) flow/finish.tcl" \
 	  "$(TOP_OUT)/final.odb $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(foreach view,ss tt ff,$(TOP_OUT)/hudson_lsu_$(view).spef)" \
 	  $(PNR_RUN) flow/finish.tcl
 	@LEVEL=hudson_lsu PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(BLOCK_LEFS_hudson_lsu)" \

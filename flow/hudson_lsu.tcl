@@ -19,27 +19,37 @@ set core_area [list \
 
 set place_density 0.60
 
-# The top's global route still overflows (the channels and the crossing over u_bank2 are short of
-# tracks), so this pass routes through the congestion and stops detailed routing after a few rounds,
-# to give a layout that sign-off can read. Neither setting is for a final layout.
-set route_allow_congestion 1
 set route_repair 0
-set droute_end_iter 6
 set min_routing_layer M2
 set max_routing_layer M7
 set scan_chains 8
+set req_scan_chains 32
+set bank_scan_chains 16
 set pdn_script pdn_top.tcl
 set block_placement top_blocks.tcl
 
 # u_bank0's fill pins lie at its outer end, about 400 um of wire from the fill strip, so its fill stage is
-# held in the channel above u_req, about 200 um along the wire and short of u_bank1's fill and victim pins.
-# The other banks' stages stay in the fill strip.
-set fill_stage_box [list 200.0 [um [expr {$req_y + $req_height}]] 240.0 $block_y(u_bank0)]
+# held halfway, in the channel below u_req. Its fill wires then reach the channel above u_req over u_req,
+# and that channel's end at the fill strip carries only the victim wires of u_bank0 beside u_bank1's
+# fill and victim wires; with the stage above u_req it overflowed there. The other banks' stages stay
+# in the fill strip.
+set fill_stage_box [list 200.0 [um [expr {$block_y(u_bank2) + $bank_height}]] 240.0 $req_y]
+
+# Over the part of u_req that overhangs the notch, M7 serves no net of its own: its pins meet the
+# notch edge and the far short edge below M7. Global routing used it as a way up from the rows along
+# the notch for nets that then crowded the notch corner, so it is kept for the supply straps.
+set route_blockages [list [list M7 $req_x $req_y [um [expr {$notch_x - 1.0}]] [um [expr {$req_y + $req_height}]]]]
 
 # the top's own registers: results by the notch, fill, evict and miss by the outer edge
 set region_cells [list res $res_box {u_result.*} \
   fill $fill_box {u_fill.* u_miss.* u_fill_stage1.* u_fill_stage2.* u_fill_stage3.*} \
   fill_stage $fill_stage_box {u_fill_stage0.*}]
+
+# the upper banks' half of the result merge, in the channel between them beside their result pins,
+# which keeps the junction with the channel above u_req free for the wires that pass it
+set result_registers {u_result.*}
+set upper_merge_box [list [um [expr {$block_x(u_bank0) + $bank_width + 0.5}]] $block_y(u_bank0) \
+  [um [expr {$block_x(u_bank1) - 0.5}]] [um [expr {$block_y(u_bank0) + 25.0}]]]
 
 # pins on the notch edges, the outer long edge and the far short edge
 set extra_pin_edges [dict create notch_h [list h $notch_y 1] notch_v [list v $notch_x 1]]
@@ -55,11 +65,23 @@ foreach port {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata ap
 lappend aligned_pins [list left lsu_req u_req scan_in scan_in 8]
 lappend aligned_pins [list left lsu_req u_req scan_out scan_out 8]
 
+# The chains of the lower banks enter on the far short edge just above the notch and run along it;
+# the top's own chains, the upper banks' chains, clock and reset enter within the channel above u_req,
+# which carries them inward. Beside u_req or u_bank0 a port would have no horizontal layer.
+set lower_bank_scan {}
+foreach bank {2 3} {
+  set first [expr {$scan_chains + $req_scan_chains + $bank * $bank_scan_chains}]
+  for {set bit $first} {$bit < $first + $bank_scan_chains} {incr bit} {
+    lappend lower_bank_scan "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+  }
+}
 set strip_bottom [um [expr {$top_bottom_margin + 1.0}]]
+set upper_channel [list [um [expr {$req_y + $req_height + 0.5}]] [um [expr {$block_y(u_bank0) - 0.5}]]]
 set pin_rules [list \
   [list notch_v $strip_bottom [um [expr {$notch_y - 1.0}]] {M4 M6} {ld_valid* ld_id* ld_data*}] \
-  [list right $strip_bottom [um [expr {$req_y - 1.0}]] {M4 M6} {miss_* fill_* evict_*}] \
-  [list left [um [expr {$notch_y + 1.0}]] [um [expr {$top_height - 1.0}]] {M4 M6} {clk rst_n scan_en scan_in* scan_out*}]]
+  [list right $strip_bottom [um [expr {$top_height - 1.0}]] {M4 M6} {miss_* fill_* evict_*}] \
+  [list left [um [expr {$notch_y + 0.5}]] [um [expr {$req_y + 16.0}]] {M4 M6} $lower_bank_scan] \
+  [list left {*}$upper_channel {M4 M6} {clk rst_n scan_en scan_in* scan_out*}]]
 
 # The stages after placement define a slow and a fast corner, and the partitions' views are
 # read for each here, before the design, since the shared corner script reads the kit alone.

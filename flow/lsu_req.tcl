@@ -14,7 +14,8 @@ set pdn_script pdn_partition.tcl
 set abstract 1
 
 # No repair at global route: the buffers and hold cells it adds land in the middle of the upper edge,
-# where the two bus copies leave the strip, and detailed routing then kept about 1,400 violations there.
+# where the two bus copies leave the strip, and detailed routing then kept about 1,400 violations there
+# (about 2,300 with setup repair alone).
 set route_repair 0
 
 # bank pins face each bank's bus edge: copies 0 and 1 up into u_bank0 and u_bank1, copy 2
@@ -38,10 +39,10 @@ foreach {bank edge copy} {u_bank0 top 0 u_bank1 top 1 u_bank2 bottom 2 u_bank3 b
   lappend aligned_pins [list $edge lsu_bank $bank bank_ready bank_ready $lane]
 }
 
-# request ports over the notch, fill and miss over the fill strip, APB, scan and clocks on the
-# far short edge
+# request ports over the notch, fill and miss over the floor between u_bank2 and the fill strip, APB,
+# scan and clocks on the far short edge
 set notch_end [um [expr {$notch_x - $req_x - 1.0}]]
-set fill_start [um [expr {$fill_x - $req_x}]]
+set fill_start [um [expr {$block_x(u_bank2) + $bank_width + $strip_gap - $req_x}]]
 set pin_rules [list \
   [list bottom 1.0 $notch_end {M3 M5} {req_valid* req_ready* req_store* req_size* req_id* req_addr* req_wdata*}] \
   [list bottom $fill_start [um [expr {$req_width - 1.0}]] {M3 M5} {fill_* mreq_*}] \

@@ -29,3 +29,5 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
+
+source [file join [file dirname [info script]] top_edges.tcl]

@@ -70,6 +70,106 @@ foreach {name box patterns} $region_cells {
   puts "top_blocks: $members cells in the $name strip"
 }
 
+# The result merge takes u_bank0 and u_bank1 together before the other two, so those gates stand in the
+# channel between the upper banks, where their results leave them: one wire a bit then comes down over
+# u_req to the res strip instead of two.
+if {[info exists upper_merge_box]} {
+  set upper_banks {u_bank0 u_bank1}
+  set lower_banks {u_bank2 u_bank3}
+
+  # the fan-in of the result registers, up to registers and partitions
+  set cone [dict create]
+  set front {}
+  foreach inst [$block getInsts] {
+    if {[string match $result_registers [$inst getName]]} {
+      lappend front $inst
+    }
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach driver_term [[$iterm getNet] getITerms] {
+          set driver [$driver_term getInst]
+          if {![$driver_term isOutputSignal] || [[$driver getMaster] isBlock] ||
+              [[$driver getMaster] isSequential] || [dict exists $cone [$driver getName]]} {
+            continue
+          }
+          dict set cone [$driver getName] 1
+          lappend next $driver
+        }
+      }
+    }
+    set front $next
+  }
+
+  # a gate joins when it reads an upper bank or a joined gate, and no lower bank and no
+  # single-load logic that stays below
+  set upper [dict create]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach name [dict keys $cone] {
+      if {[dict exists $upper $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set from_upper 0
+      set held 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        set loads 0
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+        foreach other [$net getITerms] {
+          if {![$other isOutputSignal]} {
+            continue
+          }
+          set driver [[$other getInst] getName]
+          if {$driver in $upper_banks || [dict exists $upper $driver]} {
+            set from_upper 1
+          } elseif {$driver in $lower_banks} {
+            set held 1
+          } elseif {$loads <= 4 && [dict exists $cone $driver]} {
+            set held 1
+          }
+        }
+      }
+      if {$from_upper && !$held} {
+        dict set upper $name 1
+        set changed 1
+      }
+    }
+  }
+  if {[dict size $upper] == 0} {
+    error "top_blocks: no result gate reads only the upper banks"
+  }
+
+  set region [odb::dbRegion_create $block upper_merge]
+  $region setRegionType INCLUSIVE
+  lassign $upper_merge_box x1 y1 x2 y2
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region upper_merge]
+  foreach name [dict keys $upper] {
+    set inst [$block findInst $name]
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $group addInst $inst
+  }
+  puts "top_blocks: [dict size $upper] of [dict size $cone] result gates merge the upper banks beside them"
+}
+
 # u_req's third slot bus copy and u_bank3's own controls run straight over u_bank2 on M7 and need
 # no buffer on the way. A repair buffer could only stand beside u_bank2, in the res strip, and
 # would pull the bus through that column, so these nets are kept as they are.

@@ -183,11 +183,13 @@ foreach bterm [$block getBTerms] {
     incr misplaced
     continue
   }
+  # ports on the notch edges stand off them by the wide-metal spacing
   set found 0
   foreach side $sides {
     lassign [dict get $edges $side] axis coordinate
-    if {($axis eq "h" && [$box yMin] <= $coordinate && [$box yMax] >= $coordinate) ||
-        ($axis eq "v" && [$box xMin] <= $coordinate && [$box xMax] >= $coordinate)} {
+    set clearance [expr {$side in {notch_h notch_v} ? round(0.1 * $dbu) : 0}]
+    if {($axis eq "h" && [$box yMin] <= $coordinate + $clearance && [$box yMax] >= $coordinate) ||
+        ($axis eq "v" && [$box xMin] <= $coordinate + $clearance && [$box xMax] >= $coordinate)} {
       set found 1
     }
   }
