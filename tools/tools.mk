@@ -3,8 +3,10 @@ PNR_CMD ?= laypnr
 EQUIV_CMD ?= eqcheck
 POPPY_CMD ?= poppy
 
-# repair commands of the ECO stage on a routed layout
+# repair commands of the ECO stage on a routed layout, for the partitions and for the top
 ECO_REPAIR ?= tools/hooks/eco_repair.tcl
+ECO_REPAIR_TOP ?= tools/hooks/eco_repair_top.tcl
+ECO_ROUTE ?= tools/hooks/eco_route.tcl
 
 LEVELS := lsu_bank lsu_req hudson_lsu
 SYNTH_RTL ?= rtl/lsu_pkg.sv $(filter-out rtl/lsu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
