@@ -38,12 +38,13 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) ne ""} {
 }
 detailed_placement
 
-# wires of every net that reaches a new, resized or moved cell are routed again
+# wires of every net that reaches a new, resized or moved cell are routed again; a cell swapped for its
+# twin in another threshold voltage keeps its pins, and so its wires
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] &&
-      [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+      [regsub {_ASAP7_75t_(R|L|SL)$} [lindex $before($name) 0] {}] eq [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] &&
       [lindex $before($name) 1] eq [$inst getLocation]} {
     continue
   }
@@ -64,6 +65,11 @@ puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
+
+# a further call on what the first one left, from the tool settings
+if {[detailed_route_num_drvs] > 0 && [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne ""} {
+  source $::env(ECO_ROUTE)
+}
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max -digits 1 >> $reports/eco_summary.rpt
