@@ -267,3 +267,53 @@ directed test, the message model or a layout run.
        overflowed on 190 gcell edges, all between ``x`` = 100 and 160 µm. It is now 54.0 µm high and routes
        with no overflow (see the specification, "Partitions").
      - the request partition's global route
+
+Floorplan rework
+----------------
+
+The first full pass showed that the top did not route on the plan's arrangement. The cases below come from
+its global route congestion, read by gcell and by the nets behind each place, and each fix was judged at
+global route (run records 12 and 14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - F1
+     - ``u_bank3``'s bus copy crosses ``u_bank2`` on M7 from pins within 92 µm of the bank's edge: 1,437
+       tracks for 1,465 nets.
+     - serious
+     - Fixed. The bus pins span 126 µm of the edge, about 1,730 tracks between the top's straps.
+     - the top's global route, the bank's sign-off
+   * - F2
+     - The results of ``u_bank0`` and ``u_bank1`` (584 wires) come down over ``u_req`` on M7 and turn at the
+       notch corner, beside the fill and victim wires of ``u_bank0``.
+     - serious
+     - Fixed. The result gates that read only the upper banks sit in the channel between them, so 292 wires
+       come down, the ``res`` strip lies under that channel, and M7 over ``u_req``'s overhang is kept from
+       the detours that crowded the corner.
+     - the top's global route
+   * - F3
+     - The fill and victim wires of both upper banks leave the fill strip at the end of the channel above
+       ``u_req``, 648 wires through about 680 tracks.
+     - serious
+     - Fixed. The fill strip runs beside ``u_req`` and ``u_bank1``, and ``u_bank0``'s fill stage lies below
+       ``u_req``, so its fill wires cross ``u_req`` on M7.
+     - the top's global route
+   * - F4
+     - With the lower banks under ``u_bank1``, bus copies 1 and 2 leave ``u_req`` at the same places on both
+       of its edges.
+     - moderate
+     - Fixed. The lower banks stand one bank channel left of ``u_bank1``.
+     - the request partition's global route
+   * - F5
+     - One row between the notch and ``u_req`` holds the buffers of about 470 request ports, which land up
+       to 17 µm from their ports and send their wires through the notch.
+     - moderate
+     - Fixed. The rows along the notch are 3.456 µm high, and the far short edge's margin 6.9 µm.
+     - the top's global route
