@@ -228,7 +228,7 @@ check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
 # the check must fail on a layout and settings that break every rule it holds
 check-floorplan-bad-case:
 	@mkdir -p $(FLOW_OUT)
-	@if LEVEL=lsu_bank DEF=tests/cases/check_floorplan/bad_lsu_bank.def SETTINGS_DIR=tests/cases/check_floorplan \
+	@if LEVEL=lsu_bank DEF=tests/cases/check_floorplan/bad_lsu_bank.def SETTINGS_DIR=tests/cases/check_floorplan PENDING=/dev/null \
 	  SCAN_CHAINS=tests/cases/check_floorplan/scan_chains.txt \
 	  FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl \
 	  > $(FLOW_OUT)/check_floorplan_bad_case.log 2>&1; then \

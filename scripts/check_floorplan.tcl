@@ -15,8 +15,31 @@ set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set failures 0
 
-proc fail {message} {
-  global failures
+# A miss that is listed in signoff/pending under check_floorplan:LEVEL:ITEM is reported as open, and a listed
+# item that does not fail is itself a failure, so that the list stays true.
+set pending_items [dict create]
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[info exists ::env(PENDING)]} {
+  set pending_file $::env(PENDING)
+}
+if {[file exists $pending_file]} {
+  set stream [open $pending_file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp "^check_floorplan:$level:(\\S+)\\s+(.+)\$" $line -> item reason]} {
+      dict set pending_items $item $reason
+    }
+  }
+  close $stream
+}
+set pending_failed {}
+
+proc fail {message {item ""}} {
+  global failures pending_items pending_failed
+  if {$item ne "" && [dict exists $pending_items $item]} {
+    puts "OPEN $message (pending: [dict get $pending_items $item])"
+    lappend pending_failed $item
+    return
+  }
   puts "FAIL $message"
   incr failures
 }
@@ -87,7 +110,7 @@ puts [format "     utilization %.1f%% (%.0f um2 of cells, %.0f um2 of core less 
 if {[dict exists $utilization_targets $level]} {
   set target [dict get $utilization_targets $level]
   if {abs($utilization - $target) > $utilization_tolerance} {
-    fail [format "utilization %.1f%% is more than %g points from %d%%" $utilization $utilization_tolerance $target]
+    fail [format "utilization %.1f%% is more than %g points from %d%%" $utilization $utilization_tolerance $target] utilization
   } else {
     pass [format "utilization %.1f%% against %d%%" $utilization $target]
   }
@@ -540,6 +563,12 @@ if {$supply_pins == 0} {
   pass "all $supply_pins supply pins on supply nets"
 } elseif {$open_supplies > 5} {
   fail "[expr {$open_supplies - 5}] more supply pins off their nets"
+}
+
+foreach item [dict keys $pending_items] {
+  if {$item ni $pending_failed} {
+    fail "nothing fails under the pending row check_floorplan:$level:$item: remove the row"
+  }
 }
 
 if {$failures > 0} {
