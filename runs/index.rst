@@ -219,3 +219,43 @@ DRC have figures only where a run reached the clock tree and routing.
      - 0
      - 0
      - 49,401 placed cells
+   * - 14-top-floorplan-routing
+     - 01d3a46
+     - sign-off
+     - ``lsu_bank``
+     - +11.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - bus pins over the whole edge, ``SIGNOFF PASS``
+   * - 14-top-floorplan-routing
+     - 01d3a46
+     - sign-off
+     - ``lsu_req``
+     - -13.9
+     - -16.7
+     - -1.3
+     - 0
+     - 129 router violations after the ECO
+     - 3 slew pins, 6 ports without a buffer
+   * - 14-top-floorplan-routing
+     - 01d3a46
+     - sign-off
+     - ``hudson_lsu``
+     - +8.2
+     - 0
+     - +10.4
+     - 0
+     - 0 router violations, DRC not ended
+     - 303.12 x 274.56 um, notch 121.68 x 143.04 um
+   * - 15-mutant-survivors
+     - ed65f43
+     - function checks
+     - all
+     - -
+     - -
+     - -
+     - -
+     - -
+     - request 28 of 30, bank 27 of 30, top 29 of 30

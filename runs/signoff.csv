@@ -14,33 +14,33 @@ lsu_bank,bench_load_latency_cycles,10
 lsu_bank,bench_stream_accesses_per_cycle,4
 lsu_bank,bench_stream_end_ns,11347.2
 lsu_bank,bench_stream_start_ns,5280
-lsu_bank,cell_area_um2,2562.54
+lsu_bank,cell_area_um2,2488.28
 lsu_bank,core_area_um2,4690.91
 lsu_bank,die_area_um2,8151.74
 lsu_bank,excepted_endpoints,0
 lsu_bank,exceptions,2
-lsu_bank,hold_slack_ns,0.007614
+lsu_bank,hold_slack_ns,0.008886
 lsu_bank,period_ns,1.111
-lsu_bank,power_mw,20.2643
-lsu_bank,setup_slack_ns,0.024115
+lsu_bank,power_mw,20.164
+lsu_bank,setup_slack_ns,0.011721
 lsu_bank,synth_cells,11492
 lsu_bank,timed_endpoints,16220
-lsu_bank,wire_length_um,177719
+lsu_bank,wire_length_um,175722
 lsu_req,bench_cycles,16004
 lsu_req,bench_load_latency_cycles,10
 lsu_req,bench_stream_accesses_per_cycle,4
 lsu_req,bench_stream_end_ns,11347.2
 lsu_req,bench_stream_start_ns,5280
-lsu_req,cell_area_um2,7070.96
+lsu_req,cell_area_um2,7116.85
 lsu_req,core_area_um2,14422.3
 lsu_req,die_area_um2,15139.9
 lsu_req,excepted_endpoints,284
 lsu_req,exceptions,8
-lsu_req,hold_slack_ns,0.001148
+lsu_req,hold_slack_ns,-0.001285
 lsu_req,max_delays_ns,1.111
 lsu_req,period_ns,1.111
-lsu_req,power_mw,6.6459
-lsu_req,setup_slack_ns,-3.88185
-lsu_req,synth_cells,34659
+lsu_req,power_mw,7.14915
+lsu_req,setup_slack_ns,-0.013895
+lsu_req,synth_cells,34761
 lsu_req,timed_endpoints,42526
-lsu_req,wire_length_um,700018
+lsu_req,wire_length_um,764839

@@ -9,45 +9,47 @@ and the bank partition `lsu_bank`, placed four times with 10 SRAMs each.
 
 ![The routed top level: the L outline with the four banks, the request strip and the top's strips](doc/images/hudson_lsu_final.png)
 
-**State: every level taken to GDS and through the full `signoff run` once. The bank partition passes every
-check. The request partition routes clean but misses setup by 1.0 ps and the slew limit on 17 pins. The top
-does not route yet, so its layout is a first pass with router violations, and the design is not signed
-off.** The RTL is frozen (see below). Figures come from commit 9053239 (layouts and sign-off runs) unless a
-row names a run; the runs are recorded in `runs/` (records 10 to 13).
+**State: every level rebuilt from its committed files and taken to GDS on the reworked top floorplan (run
+14). The bank partition signs off (`SIGNOFF PASS`). The top now routes with no router violation. The request
+partition misses setup by 13.9 ps after its ECO and keeps 129 router violations in the middle of its upper
+edge, so the design is not signed off.** The RTL is frozen, and the outlines are now fixed (see below).
+Figures come from commit 01d3a46 (layouts and sign-off runs) unless a row names a run; the runs are
+recorded in `runs/` (records 13 to 15).
 
 | target (specification) | measured | source |
 | --- | --- | --- |
-| `clk` 900 MHz at SS with OCV, uncertainty 30 ps | routed worst setup slack +24.1 ps (bank), -1.0 ps (request), top not measured by sign-off (its extraction stops on an open net), -229.3 ps at global route | sign-off `slack`, run 13 |
-| hold at FF, 8 ps uncertainty | +7.6 ps (bank), +1.1 ps (request), top -28.4 ps at global route | sign-off `slack`, run 13 |
+| `clk` 900 MHz at SS with OCV, uncertainty 30 ps | routed worst setup slack +11.7 ps (bank), -13.9 ps (request), +8.2 ps (top, on the partitions' views) | sign-off `slack`, run 14 |
+| hold at FF, 8 ps uncertainty | +8.9 ps (bank), -1.3 ps (request), +10.4 ps (top) | sign-off `slack`, run 14 |
 | four accesses per cycle on unit-stride 8-byte streams | 4.000 (aligned and unaligned loads and stores, 16-byte-stride stores), also at 6 and 12 slots | `+test=workload`, `make bench-slots` |
 | load latency at most 11 cycles | 10 (8 for an isolated hit) | testbench, every run |
 | port budgets 390 / 445 / 610 ps and 4 ns | constrained with `at_mean_arrival`; partition budgets in `constraints/budgets.rst` | sign-off `sdc`, `constrained` |
-| utilization 46% bank, 52% request | 54.1% and 49.3% routed (47.9% and about 46% placed) | `make layout-figures`, run 13 |
-| plain channels at most 12 um | 11.064 to 11.976 um | `make layout-figures` |
+| utilization 46% bank, 52% request | 54.1% and 49.3% routed at run 13 (not measured again) | `make layout-figures`, run 13 |
+| plain channels at most 12 um | 11.064 to 11.976 um | top outline, `make layout-figures` |
 | routing layers M1 to M6 (partitions), M1 to M7 (top), supply M8 and M9 | set in the flow; routed within them | sign-off `routing` |
-| SLVT at most 25% of cells | 0.1% bank, 9.7% request, 0.2% top (routed) | `scripts/count_cells.py` |
-| about 104,000 placed cells, 40 SRAMs | 148,495 routed cells (18,541 a bank, 50,852 request, 23,479 top), of them about 52,600 buffers, and 40 SRAMs; 87,146 synthesized, `SLOTS` = 8 | run 13 |
+| SLVT at most 25% of cells | 0.7% bank, 1.4% request, 0.2% top at synthesis | `scripts/count_cells.py` |
+| about 104,000 placed cells, 40 SRAMs | 87,255 synthesized with the four banks (11,492 a bank, 34,761 request, 6,526 top), `SLOTS` = 8; placed counts in the sign-off records | `make synth`, run 13 |
 | scan chains of at most 300 flops, one clock domain each | 16 x 198 (bank), 31 x 268 and 1 x 45 (request), 8 x 272 (top); shift test passes | run 05, CI |
-| static IR drop at most 3% (2.5% top, 0.5% each partition) | bank 0.25%, request 0.11%, top not measured | sign-off `ir`, run 13 |
-| SRAM power 1.5 mW each | 15.0 mW of the bank's 20.3 mW | sign-off `power`, run 11 |
+| static IR drop at most 3% (2.5% top, 0.5% each partition) | bank 0.25%, request within its 0.5%, top 3.73% (VDD) and 3.21% (VSS) over the lower banks | sign-off `ir` |
+| SRAM power 1.5 mW each | 15.0 mW of the bank's 20.2 mW | sign-off `power`, run 14 |
 | coverage 90% of lines and branches | 100% and 100% (bank), 99.4% and 98.6% (request), 99.6% and 99.2% (top) | sign-off `coverage`, CI |
-| mutants (85% of 30, 70% of 20 control) | bank 90% and 95%, request 90% and 85%, top 87% and 90% | sign-off `mutants`, run 13, CI |
+| mutants (85% of 30, 70% of 20 control) | bank 90% and 95%, request 93% and 100%, top 97% and 100% | sign-off `mutants`, run 15, CI |
 
-## RTL freeze
+## RTL freeze and outlines
 
-The RTL is frozen at commit c13d530 (`rtl/` has not changed since). The partitions' outlines are fixed:
-`lsu_bank` 134.784 x 60.48 um and `lsu_req` 280.368 x 54.0 um. The top's L (287.568 x 274.56 um, notch
-119.952 x 144.768 um) is not fixed, because the top does not yet route on it (run 12).
+The RTL is frozen at commit c13d530 (`rtl/` has not changed since). The outlines are fixed: `lsu_bank`
+134.784 x 60.48 um, `lsu_req` 280.368 x 54.0 um, and the top's L 303.12 x 274.56 um with a notch of
+121.68 x 143.04 um (20.9% of the bounding box, a little under the quarter of the requirements, because the
+fill strip now runs the whole height at the outer edge).
 
 ## Closed
 
 - Specification, interface and review tables (`doc/`), with the sizes and margins derived, including the
-  cases of the second review (S1 to S5).
+  cases of the second review (S1 to S5) and of the floorplan rework (F1 to F5).
 - Two Murphi protocol models (`protocol/`, `make model`), which pass with the miss port's rules; each finding
   is a rule of the specification and a testbench case.
 - Full RTL at all three levels, and a self-checking testbench written from the interface document, with a
   reference model. All twelve runs pass in Verilator, with coverage, from random and all-ones starts, and at
-  gate level.
+  gate level. Every mutant that a port can see is caught; the seven left are explained in run 15.
 - The miss port offers one replay request at a time and none while the evict buffer holds its line, so a
   handler may read memory when it takes a request.
 - The project's own checks: four-state reset simulation in Poppy at every level (`make reset-check-LEVEL`),
@@ -55,26 +57,29 @@ The RTL is frozen at commit c13d530 (`rtl/` has not changed since). The partitio
   port registers, utilization, channels and SLVT share (`make figures`), each seen to fail on a bad input.
 - SRAM power views with the kit's placeholder energies removed (`make power-views`), and the top's supply
   sources on the strap segments under 16 um bumps on a 50 um pitch.
-- The bank partition: routed with no violations, and its full `signoff run` passes every check (run 13;
-  the recorded run failed only on a pending row that was removed while it ran).
-- The request partition routed with no router or DRC violations.
+- The bank partition: its bus pins span its whole edge, it routes with no violations, and its full
+  `signoff run` passes every check (run 14).
+- The top's floorplan: its global route closes and it routes with no router violation (run 14).
 
 ## Open
 
-- The top's global route overflows by 13,949 tracks and its detailed route leaves 95,627 violations, 68
-  open nets and 8,651 DRC markers, where the slot bus crosses `u_bank2` to `u_bank3`, in the `res` strip, at
-  the notch corner and in the channel above `u_req` (run 12). The fixes are floorplan work: the bank's bus pins spread over its
-  whole edge, and room for the results of the upper banks at the notch corner. Sign-off's extraction of
-  this layout writes a net with no connection, so its timing, power and IR checks could not run (run 13).
-- The request partition misses setup at SS by 1.0 ps after its ECO, and 17 slot bus output pins exceed the
-  320 ps slew limit and 7 request address ports lost their port buffer, because the strip is routed without
-  repair at global route (runs 10 and 13). Both are in `signoff/pending`.
-- Utilization: the routed bank reads 54.1% against the specification's 46% (hold and port buffers), and
-  the request strip 49.3% against 52%, because its height is set by the slot bus crossing (run 10).
-- Flat timing (`make flat-timing`) reads the top's unclosed layout, so its top-level figures are not
-  meaningful yet; inside the partitions it comes within a few ps of their own sign-off.
-- Four mutant survivors at the top and six at the partitions have no test that reaches them (run 06).
-- The routed total of 148,495 cells is 43% over the requirements' 104,000: about 52,600 are buffers
+- The request partition: sign-off reads -13.9 ps of setup at SS (3 endpoints) and -1.3 ps of hold at FF (6
+  scan shift endpoints), 3 pins over the slew limit (worst 355 ps) and 6 request ports whose buffer the
+  placement's setup repair removed. Its ECO leaves 129 router violations (47 shorts in LVS) in the middle of
+  its upper edge, where the slot registers and all three bus copies meet. The spread bank pins lengthened the
+  wires to the far bits of copies 0 and 1; repair at global route or with new buffers left the route open
+  (run 14). Listed in `signoff/pending`.
+- The top: nine buffers that its ECO put on the long nets from `u_req` to `u_bank3` see up to 514 ps of slew
+  at SS (limit 320 ps), the static drop reaches 3.73% (VDD) and 3.21% (VSS) over `u_bank2` and `u_bank3`
+  against the top's 2.5%, its merged layout has four shorts in LVS, and its `levels` check waits for the request
+  partition (run 14). Its setup and hold close on the partitions' views (+8.2 ps and +10.4 ps). Listed in
+  `signoff/pending`. The top's full run had not finished its DRC windows when this state was recorded, so the
+  top's DRC is not known on this layout.
+- Utilization was not measured again after the rebuild: the routed bank read 54.1% against the
+  specification's 46% (hold and port buffers), and the request strip 49.3% against 52% (run 13).
+- Flat timing (`make flat-timing`) and the clock figures were not run on this session's layouts.
+- The notch takes 20.9% of the bounding box, against "about a quarter" in the requirements.
+- The routed total was 148,495 cells at run 13, 43% over the requirements' 104,000: about 52,600 are buffers
   (port buffers at every partition port, hold buffers on the slot bus inputs, and the top's long wires).
 
 ## Using the repository
