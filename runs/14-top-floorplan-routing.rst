@@ -153,3 +153,38 @@ The top's full run was still in its DRC windows and mutants when this record was
 ``levels`` figures are not given here. What stays open at the top is the slew of nine buffers that the ECO put on the long nets from ``u_req`` to
 ``u_bank3``, the static drop over the lower banks, whose supply enters from the top's grid over ``u_bank2``'s M7
 straps, four shorts in the merged layout, and the ``levels`` check, which waits for the request partition.
+
+Supply straps at 10.8 µm
+------------------------
+
+The top's static drop over the lower banks read 3.73% (VDD) and 3.21% (VSS) against the top's 2.5%, most of
+it along the thin M9 between bumps 50 µm apart. M8 and M9 carry no signals, so their straps now stand at
+10.8 µm instead of 21.6 µm (commit 59d3645), with the bump sources written again for them. The top was built
+again on them, and ``signoff run --only ir,slack,electrical,routing`` read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - straps at 21.6 µm (01d3a46)
+     - straps at 10.8 µm (59d3645)
+   * - static drop
+     - 3.73%
+     - 2.18% (15.3 mV)
+   * - setup at SS
+     - +8.2 ps
+     - -48.5 ps (2 endpoints, ``u_reset.result_rst_n`` to ``u_result.ld_data``)
+   * - hold at FF
+     - +10.4 ps
+     - +14.4 ps
+   * - router violations
+     - 0
+     - 20 (V6 cut spacing and M6 end of line at ``u_req``'s lower edge beside the ``res`` strip)
+   * - slew over 320 ps at SS
+     - 9 pins (worst 514 ps)
+     - 28 pins (worst 632 ps)
+
+The grid uses no signal layer, so the other figures moved with the build: its ECO inserted 907 buffers and
+728 hold cells and routed 3,332 nets again, where the first build's ECO inserted 599 and 598. A first build
+on the new straps with 20% of the slew limit in hand in the top's ECO hook read -80 ps and 32 slew pins, and
+the hook keeps 5%. The top's DRC, LVS and ``levels`` checks were not run on the rebuilt layout.

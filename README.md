@@ -10,16 +10,19 @@ and the bank partition `lsu_bank`, placed four times with 10 SRAMs each.
 ![The routed top level: the L outline with the four banks, the request strip and the top's strips](doc/images/hudson_lsu_final.png)
 
 **State: every level rebuilt from its committed files and taken to GDS on the reworked top floorplan (run
-14). The bank partition signs off (`SIGNOFF PASS`). The top now routes with no router violation. The request
-partition misses setup by 13.9 ps after its ECO and keeps 129 router violations in the middle of its upper
-edge, so the design is not signed off.** The RTL is frozen, and the outlines are now fixed (see below).
-Figures come from commit 01d3a46 (layouts and sign-off runs) unless a row names a run; the runs are
-recorded in `runs/` (records 13 to 15).
+14). The bank partition signs off (`SIGNOFF PASS`). The top's global route closes, and its layout at commit
+01d3a46 routed with no violation and met setup (+8.2 ps) and hold (+10.4 ps) on the partitions' views, but
+its static drop read 3.7%. The top's M8 and M9 straps now stand at 10.8 um (commit 59d3645), which brings the
+drop to 2.18%, and the layout rebuilt with them keeps 20 router violations and misses setup by 48.5 ps after
+its ECO. The request partition misses setup by 13.9 ps and keeps 129 router violations after its ECO, so the
+design is not signed off.** The RTL is frozen, and the outlines are now fixed (see below). Figures come from
+commit 01d3a46 (layouts and sign-off runs) unless a row names a run or another commit; the runs are recorded
+in `runs/` (records 13 to 15).
 
 | target (specification) | measured | source |
 | --- | --- | --- |
-| `clk` 900 MHz at SS with OCV, uncertainty 30 ps | routed worst setup slack +11.7 ps (bank), -13.9 ps (request), +8.2 ps (top, on the partitions' views) | sign-off `slack`, run 14 |
-| hold at FF, 8 ps uncertainty | +8.9 ps (bank), -1.3 ps (request), +10.4 ps (top) | sign-off `slack`, run 14 |
+| `clk` 900 MHz at SS with OCV, uncertainty 30 ps | routed worst setup slack +11.7 ps (bank), -13.9 ps (request), +8.2 ps (top, on the partitions' views; -48.5 ps at 59d3645) | sign-off `slack`, run 14 |
+| hold at FF, 8 ps uncertainty | +8.9 ps (bank), -1.3 ps (request), +10.4 ps (top; +14.4 ps at 59d3645) | sign-off `slack`, run 14 |
 | four accesses per cycle on unit-stride 8-byte streams | 4.000 (aligned and unaligned loads and stores, 16-byte-stride stores), also at 6 and 12 slots | `+test=workload`, `make bench-slots` |
 | load latency at most 11 cycles | 10 (8 for an isolated hit) | testbench, every run |
 | port budgets 390 / 445 / 610 ps and 4 ns | constrained with `at_mean_arrival`; partition budgets in `constraints/budgets.rst` | sign-off `sdc`, `constrained` |
@@ -29,7 +32,7 @@ recorded in `runs/` (records 13 to 15).
 | SLVT at most 25% of cells | 0.7% bank, 1.4% request, 0.2% top at synthesis | `scripts/count_cells.py` |
 | about 104,000 placed cells, 40 SRAMs | 87,255 synthesized with the four banks (11,492 a bank, 34,761 request, 6,526 top), `SLOTS` = 8; placed counts in the sign-off records | `make synth`, run 13 |
 | scan chains of at most 300 flops, one clock domain each | 16 x 198 (bank), 31 x 268 and 1 x 45 (request), 8 x 272 (top); shift test passes | run 05, CI |
-| static IR drop at most 3% (2.5% top, 0.5% each partition) | bank 0.25%, request within its 0.5%, top 3.73% (VDD) and 3.21% (VSS) over the lower banks | sign-off `ir` |
+| static IR drop at most 3% (2.5% top, 0.5% each partition) | bank 0.25%, request within its 0.5%, top 2.18% at 59d3645 (3.73% with the straps at 21.6 um) | sign-off `ir`, run 14 |
 | SRAM power 1.5 mW each | 15.0 mW of the bank's 20.2 mW | sign-off `power`, run 14 |
 | coverage 90% of lines and branches | 100% and 100% (bank), 99.4% and 98.6% (request), 99.6% and 99.2% (top) | sign-off `coverage`, CI |
 | mutants (85% of 30, 70% of 20 control) | bank 90% and 95%, request 93% and 100%, top 97% and 100% | sign-off `mutants`, run 15, CI |
@@ -59,7 +62,9 @@ fill strip now runs the whole height at the outer edge).
   sources on the strap segments under 16 um bumps on a 50 um pitch.
 - The bank partition: its bus pins span its whole edge, it routes with no violations, and its full
   `signoff run` passes every check (run 14).
-- The top's floorplan: its global route closes and it routes with no router violation (run 14).
+- The top's floorplan: its global route closes, and the layout of commit 01d3a46 routed with no router
+  violation (run 14).
+- The top's static drop: 2.18% against its 2.5%, with M8 and M9 straps at 10.8 um (run 14).
 
 ## Open
 
@@ -69,12 +74,12 @@ fill strip now runs the whole height at the outer edge).
   its upper edge, where the slot registers and all three bus copies meet. The spread bank pins lengthened the
   wires to the far bits of copies 0 and 1; repair at global route or with new buffers left the route open
   (run 14). Listed in `signoff/pending`.
-- The top: nine buffers that its ECO put on the long nets from `u_req` to `u_bank3` see up to 514 ps of slew
-  at SS (limit 320 ps), the static drop reaches 3.73% (VDD) and 3.21% (VSS) over `u_bank2` and `u_bank3`
-  against the top's 2.5%, its merged layout has four shorts in LVS, and its `levels` check waits for the request
-  partition (run 14). Its setup and hold close on the partitions' views (+8.2 ps and +10.4 ps). Listed in
-  `signoff/pending`. The top's full run had not finished its DRC windows when this state was recorded, so the
-  top's DRC is not known on this layout.
+- The top: the layout rebuilt with the denser M8 and M9 straps keeps 20 router violations at `u_req`'s lower
+  edge beside the `res` strip, misses setup at SS by 48.5 ps on the reset of the result registers, and has 28
+  pins over the slew limit (worst 632 ps) on buffers that its ECO put on long nets. The layout of 01d3a46 had
+  closed routing and timing, so the difference between the two builds is the ECO's reroute and buffering, not
+  the grid. Its DRC (2 markers) and LVS (4 shorts) are known only on the layout of 01d3a46, and its `levels`
+  check waits for the request partition. Listed in `signoff/pending`.
 - Utilization was not measured again after the rebuild: the routed bank read 54.1% against the
   specification's 46% (hold and port buffers), and the request strip 49.3% against 52% (run 13).
 - Flat timing (`make flat-timing`) and the clock figures were not run on this session's layouts.
