@@ -184,7 +184,7 @@ again on them, and ``signoff run --only ir,slack,electrical,routing`` read:
      - 9 pins (worst 514 ps)
      - 28 pins (worst 632 ps)
 
-The grid uses no signal layer, so the other figures moved with the build: its ECO inserted 907 buffers and
-728 hold cells and routed 3,332 nets again, where the first build's ECO inserted 599 and 598. A first build
+The grid uses no signal layer, so the other figures moved with the build: its ECO inserted 759 buffers and
+728 hold cells and routed 3,049 nets again, where the ECO of 01d3a46 inserted 599 and 598 and routed 2,414. A first build
 on the new straps with 20% of the slew limit in hand in the top's ECO hook read -80 ps and 32 slew pins, and
 the hook keeps 5%. The top's DRC, LVS and ``levels`` checks were not run on the rebuilt layout.
