@@ -51,9 +51,9 @@ set apb_outside [at_mean_arrival pclk]
 # In shift the core reset and scan enable keep their functional budget: the top's reset register drives
 # rst_n in every mode, and the crossing bound into pclk leaves no room for the shift ports' 4.5 ns.
 if {$mode eq "shift"} {
-  lassign {4500 450 4500 4500 4500 4500 4500 4500} captured_in used_in request_in launched_out early_out request_out near_bus_out far_bus_out
+  lassign {4500 450 4500 4500 4500 4500 4500 4500 4500} captured_in used_in request_in launched_out early_out request_out near_bus_out far_bus_out ready_in
 } else {
-  lassign {750 450 450 750 850 450 600 650} captured_in used_in request_in launched_out early_out request_out near_bus_out far_bus_out
+  lassign {750 450 450 750 850 450 450 550 650} captured_in used_in request_in launched_out early_out request_out near_bus_out far_bus_out ready_in
 }
 
 # The APB domain's chain is the last one (the stitcher gives the largest domain the first chains).
@@ -72,9 +72,15 @@ set_output_delay {*}$outside -max $request_out [get_ports req_ready*]
 set_output_delay {*}$outside -min 0 [get_ports req_ready*]
 
 # outcomes, bank and fill state, miss handshake and scan
-set captured [get_ports [concat {out_* bank_ready* fill_req fill_done fill_line* mreq_ready} $clk_scan_in]]
+set captured [get_ports [concat {out_* fill_req fill_done fill_line* mreq_ready} $clk_scan_in]]
 set_input_delay {*}$outside -max $captured_in $captured
 set_input_delay {*}$outside -min 0 $captured
+
+# bank ready, which crosses only the channel from each bank's edge and then meets the core's
+# ready register beyond the slot bus's crowded middle
+set ready [get_ports bank_ready*]
+set_input_delay {*}$outside -max $ready_in $ready
+set_input_delay {*}$outside -min 0 $ready
 
 # reset and scan enable, which reach every flop
 set used [get_ports {rst_n scan_en}]

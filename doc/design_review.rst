@@ -317,3 +317,13 @@ global route (run records 12 and 14).
      - moderate
      - Fixed. The rows along the notch are 3.456 µm high, and the far short edge's margin 6.9 µm.
      - the top's global route
+   * - F6
+     - ``u_bank0`` is mirrored, so bus copy 0 runs along ``u_req``'s upper edge in the opposite order to copy
+       1: the two pins of bit 1,431 lie 275 µm apart, and a slot register drives up to about 220 µm to the
+       farther one. The routed strip missed its copy-0 budget by up to 110 ps on 148 outputs, which no
+       repair on the routed wires could win back.
+     - serious
+     - Fixed in the budgets. Copies 0 and 1 cross only the 12 µm channel, so the strip takes 631 ps of the
+       cycle for them (531 ps for copy 2, which runs on to ``u_bank3``), and ``bank_ready`` 431 ps; the
+       banks' budgets are unchanged (``constraints/budgets.rst``).
+     - the request partition's sign-off, the top's timing on the partitions' views (run 16)

@@ -36,12 +36,17 @@ output_ns = [0.0, 0.850]
 [[timing.port]]
 name = ["slot_bus_0*", "slot_bus_1*", "slot_new_0*", "slot_new_1*"]
 modes = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["slot_bus_2*", "slot_new_2*"]
 modes = ["func"]
-output_ns = [0.0, 0.650]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["bank_ready*"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["*"]
