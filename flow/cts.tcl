@@ -92,8 +92,17 @@ estimate_parasitics -placement
 
 # Setup, then hold with 10 ps in hand against extraction. Every slot bus input meets its
 # register with no delay at all (-min 0), so hold needs more buffers than the default cap.
-repair_timing -setup
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+# A level may ask for more of either here, where the cells can still move and the first
+# detailed route takes them, in place of an ECO on its routed wires.
+set setup_args {}
+if {[info exists cts_setup_margin]} {
+  lappend setup_args -setup_margin $cts_setup_margin
+}
+if {![info exists cts_hold_margin]} {
+  set cts_hold_margin 10
+}
+repair_timing -setup {*}$setup_args
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40
 detailed_placement
 estimate_parasitics -placement
 

@@ -6,7 +6,7 @@ FLOW_LEVELS := lsu_bank lsu_req hudson_lsu
 
 # Each level's thread count is fixed, because the placer and router give other results at another count.
 FLOW_THREADS_lsu_bank := 4
-FLOW_THREADS_lsu_req := 8
+FLOW_THREADS_lsu_req := 7
 FLOW_THREADS_hudson_lsu := 8
 
 NETLIST_lsu_bank ?= $(BUILD)/synth/lsu_bank/lsu_bank.v
@@ -142,8 +142,8 @@ route-$(1): cts-$(1)
 eco-$(1): route-$(1)
 	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) OUTLINE=$(OUTLINE_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  SDC="$$(SDC_$(1))" \
-	  ECO_REPAIR=$$(ECO_REPAIR) ECO_ROUTE=$$(ECO_ROUTE) $$(STAGE) $$(FLOW_OUT)/$(1)/eco.sha256 \
-	  "$$(FLOW_OUT)/$(1)/route.odb $$(SDC_$(1)) flow/read_corners.tcl $$(OUTLINE_FILES_$(1)) flow/eco.tcl flow/$(1).tcl $$(ECO_REPAIR) $$(ECO_ROUTE)" \
+	  ECO_REPAIR=$$(ECO_REPAIR) ECO_ROUTE=$$(ECO_ROUTE) ECO_SLEW=$$(ECO_SHARED) $$(STAGE) $$(FLOW_OUT)/$(1)/eco.sha256 \
+	  "$$(FLOW_OUT)/$(1)/route.odb $$(SDC_$(1)) flow/read_corners.tcl $$(OUTLINE_FILES_$(1)) flow/eco.tcl flow/$(1).tcl $$(ECO_REPAIR) $$(ECO_ROUTE) $$(ECO_SHARED)" \
 	  "$$(FLOW_OUT)/$(1)/eco.odb" \
 	  $$(PNR_RUN) flow/eco.tcl
 
@@ -199,8 +199,8 @@ route-hudson_lsu: cts-hudson_lsu
 
 # timing repair on the routed top's extracted wires, as at the partitions
 eco-hudson_lsu: route-hudson_lsu
-	@$(TOP_STAGE_ENV) ECO_REPAIR=$(ECO_REPAIR_TOP) ECO_ROUTE=$(ECO_ROUTE) $(STAGE) $(TOP_OUT)/eco.sha256 \
-	  "$(TOP_OUT)/route.odb $(TOP_STAGE_INPUTS) flow/eco.tcl $(ECO_REPAIR_TOP) $(ECO_ROUTE)" \
+	@$(TOP_STAGE_ENV) ECO_REPAIR=$(ECO_REPAIR_TOP) ECO_ROUTE=$(ECO_ROUTE) ECO_SLEW=$(ECO_SHARED) $(STAGE) $(TOP_OUT)/eco.sha256 \
+	  "$(TOP_OUT)/route.odb $(TOP_STAGE_INPUTS) flow/eco.tcl $(ECO_REPAIR_TOP) $(ECO_ROUTE) $(ECO_SHARED)" \
 	  "$(TOP_OUT)/eco.odb" \
 	  $(PNR_RUN) flow/eco.tcl
 

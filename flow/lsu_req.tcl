@@ -18,6 +18,24 @@ set abstract 1
 # (about 2,300 with setup repair alone).
 set route_repair 0
 
+# Placement's setup repair folded six request inputs' buffers into the logic that it rebuilt, and the
+# partition's electrical rules want one at every port.
+set keep_port_buffers 1
+
+# The routed wires cost up to 80 ps against the placement's estimate (detours round the crowded middle
+# of the upper edge), and an ECO that won that back touched 779 nets there, whose reroute stalled at 129
+# violations. The repair after the clock tree keeps that much in hand instead, and hold 16 ps, so that
+# the first detailed route takes the cells and the ECO has little left to do. The ECO keeps 14 ps of
+# hold: behind a clock gate sign-off's clock arrives up to 10 ps later than the flow's at FF, and a scan
+# shift path read -1.3 ps at a margin of 5 ps and -0.2 ps at 8 and at 10.
+set cts_setup_margin 80
+set cts_hold_margin 16
+set eco_hold_margin 14
+# Sign-off read two pins of one slot bus wire at 320.4 ps, which the flow had at 319.7 ps after the
+# ECO's reroute, so a second round takes the slews over 310 ps on the rerouted wires. Aiming the first
+# round at 300 ps made 69 drivers larger and cost 9 ps of setup that the repair did not win back.
+set eco_final_slew_limit 310
+
 # bank pins face each bank's bus edge: copies 0 and 1 up into u_bank0 and u_bank1, copy 2
 # down into u_bank2, whose pins u_bank3 shares, so u_bank3's own controls sit beside them
 # bus pins on every track of their one layer

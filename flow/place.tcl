@@ -19,6 +19,26 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # a buffer at every port that switches, as the partition's electrical rules ask
 buffer_ports -inputs -outputs
 
+# A level whose setup repair took input buffers into the logic it rebuilt keeps them as they are: each
+# input net that meets one buffer or inverter alone.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set port_cells {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|INV)x} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      lappend port_cells [[lindex $iterms 0] getInst]
+    }
+  }
+  foreach inst $port_cells {
+    $inst setDoNotTouch 1
+  }
+  puts "place: [llength $port_cells] input buffers kept"
+}
+
 estimate_parasitics -placement
 repair_design
 
