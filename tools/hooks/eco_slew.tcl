@@ -1,6 +1,11 @@
 # Slew misses on a routed layout, cured by larger drivers only: each round reads the violators, and
 # the buffer or inverter that drives each of them is swapped for one two steps larger. A driver of
 # another kind, or inside a hardened block, is left as it is.
+# A level may ask for a tighter limit here (eco_slew_limit, in the constraints' time unit), where
+# sign-off's extraction reads slews a little higher than the flow's; it holds for the rest of the session.
+if {[info exists eco_slew_limit]} {
+  set_max_transition $eco_slew_limit [current_design]
+}
 set drive_steps {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}}
 for {set round 1} {$round <= 3} {incr round} {
   set report [file join $::env(OUT) reports eco_slew_$round.rpt]
