@@ -39,16 +39,16 @@ lsu_req,bench_load_latency_cycles,10
 lsu_req,bench_stream_accesses_per_cycle,4
 lsu_req,bench_stream_end_ns,11347.2
 lsu_req,bench_stream_start_ns,5280
-lsu_req,cell_area_um2,7116.85
+lsu_req,cell_area_um2,7398.87
 lsu_req,core_area_um2,14422.3
 lsu_req,die_area_um2,15139.9
 lsu_req,excepted_endpoints,284
 lsu_req,exceptions,8
-lsu_req,hold_slack_ns,-0.001285
+lsu_req,hold_slack_ns,0.003902
 lsu_req,max_delays_ns,1.111
 lsu_req,period_ns,1.111
-lsu_req,power_mw,7.14915
-lsu_req,setup_slack_ns,-0.013895
+lsu_req,power_mw,7.00919
+lsu_req,setup_slack_ns,0.01142
 lsu_req,synth_cells,34761
 lsu_req,timed_endpoints,42526
-lsu_req,wire_length_um,764839
+lsu_req,wire_length_um,771320
