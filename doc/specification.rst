@@ -754,7 +754,11 @@ The top's own logic sits in two strips and two regions:
 - ``u_bank0``'s fill pins lie at its outer end, about 400 µm of wire from the fill strip, so its fill stage is
   held halfway, in the channel below ``u_req`` between ``x = 200`` and ``x = 240``. Its fill wires then cross
   ``u_req`` on M7, and the end of the channel above ``u_req`` at the fill strip carries only ``u_bank0``'s
-  victim wires beside ``u_bank1``'s fill and victim wires.
+  victim wires beside ``u_bank1``'s fill and victim wires. The stage's 165 wires to ``u_bank0`` are placed and
+  routed without buffers, because placement's repair put their buffers on the straight line to ``u_bank0``,
+  in the rows along the notch, whose global route then overflowed. Unbuffered they reach up to 557 ps of
+  slew, so the routed top's ECO buffers those over the limit along their routed wires. One repeater each in
+  the channel above ``u_req`` crowded its junction with the channel between the upper banks.
 
 The top's ports follow the notch: requests on the horizontal notch edge, facing ``u_req``'s request pins,
 load results on the vertical notch edge, miss, fill and evict on the outer long edge (``x = 303.1``), and

@@ -20,6 +20,10 @@ set core_area [list \
 set place_density 0.60
 
 set route_repair 0
+# The ECO's slew step aims 20 ps under the kit's 320 ps, since the routed top's wires still move after
+# it, and a second round on the rerouted wires takes what the reroute put back over 300 ps.
+set eco_slew_limit 300
+set eco_final_slew_limit 300
 set min_routing_layer M2
 set max_routing_layer M7
 set scan_chains 8

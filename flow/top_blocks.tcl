@@ -190,3 +190,60 @@ foreach net [$block getNets] {
   }
 }
 puts "top_blocks: $kept nets between u_req and u_bank3 kept without buffers"
+
+# u_bank0's fill stage, in the channel below u_req, reaches u_bank0's pins over u_req on M7 and along the
+# channel above it. Placement's repair put its buffers on the straight line between them, and so in the
+# rows between the notch and u_req: 300 of them in one build, whose global route then overflowed there.
+# These nets are kept as they are; unbuffered they reach up to 557 ps of slew at u_bank0, so the routed
+# top's ECO buffers those over the limit along their routed wires. One repeater each in the channel above
+# u_req, beside the junction with the channel between the upper banks, crowded that junction (1,366
+# router violations).
+# A register drives its pin through the inverter that its QN output needs.
+proc stage_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set fill_nets {}
+foreach net [$block getNets] {
+  set driver [stage_driver $net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] == 0 || [llength [lsearch -all -inline -not -exact $loads u_bank0]] > 0 ||
+      [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set inverter NULL
+  if {![string match u_fill_stage0.* [$driver getName]] && [regexp {^(INV|BUF)x} [[$driver getMaster] getName]]} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set source [stage_driver [$iterm getNet]]
+        if {$source ne "NULL"} {
+          set inverter $driver
+          set driver $source
+        }
+      }
+    }
+  }
+  if {[string match u_fill_stage0.* [$driver getName]]} {
+    lappend fill_nets $net
+    # the inverter stays beside its register, in the stage's box
+    if {$inverter ne "NULL" && [$inverter getGroup] eq "NULL" && [$driver getGroup] ne "NULL"} {
+      [$driver getGroup] addInst $inverter
+    }
+  }
+}
+if {[llength $fill_nets] == 0} {
+  error "top_blocks: no net from u_bank0's fill stage to u_bank0"
+}
+foreach net $fill_nets {
+  $net setDoNotTouch 1
+}
+puts "top_blocks: [llength $fill_nets] nets from u_bank0's fill stage to u_bank0 kept without buffers"
