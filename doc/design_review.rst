@@ -327,3 +327,12 @@ global route (run records 12 and 14).
        cycle for them (531 ps for copy 2, which runs on to ``u_bank3``), and ``bank_ready`` 431 ps; the
        banks' budgets are unchanged (``constraints/budgets.rst``).
      - the request partition's sign-off, the top's timing on the partitions' views (run 16)
+   * - F7
+     - Placement's repair buffers ``u_bank0``'s 165 fill-stage wires on their straight line, which runs over
+       ``u_req``, so legalization drops the buffers into the rows between the notch and ``u_req``; with 300
+       of them there the top's global route overflowed by 1,007 tracks.
+     - serious
+     - Partly fixed. The wires are placed unbuffered and the routed top's ECO buffers those over the slew
+       limit; the global route closes. Still open: they climb the first M7 track beside the blockage over
+       ``u_req``'s overhang, where one router violation and one slew miss remain (``signoff/pending``).
+     - the top's global route and sign-off (run 16)

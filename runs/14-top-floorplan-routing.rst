@@ -72,10 +72,10 @@ and dropped:
    * - repair
      - setup after ECO (ps)
      - router violations left
-   * - ``repair_design`` and ``-few_cells`` setup repair in the ECO
+   * - ``repair_design`` and the router's few-cell setup repair in the ECO
      - -39.6
      - 84 (43 new buffers, 625 nets routed again)
-   * - larger slew drivers, swaps within a footprint, then ``-few_cells``
+   * - larger slew drivers, swaps within a footprint, then the few-cell setup repair
      - -5.6
      - 77 (219 cells changed, 363 nets routed again)
    * - repair at global route (setup only), then the ECO
@@ -87,7 +87,7 @@ and dropped:
 
 Every violation left lies in the middle of the strip's upper edge, where the slot registers and all three
 copies meet. The ECO now takes setup first by threshold swaps, which keep every pin and wire, and only then
-by ``-few_cells`` on the paths that still fail.
+by the few-cell setup repair on the paths that still fail (``tools/README.rst``).
 
 Sign-off
 --------

@@ -259,3 +259,23 @@ DRC have figures only where a run reached the clock tree and routing.
      - -
      - -
      - request 28 of 30, bank 27 of 30, top 29 of 30
+   * - 16-request-closure
+     - d9aebb6
+     - sign-off
+     - ``lsu_req``
+     - +11.4
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - budgets split again for the mirrored ``u_bank0``, ``SIGNOFF PASS``
+   * - 16-request-closure
+     - b3b2416
+     - sign-off
+     - ``hudson_lsu``
+     - +16.9
+     - 0
+     - +1.7
+     - 0
+     - 3 DRC markers, 1 router violation
+     - 1 slew pin; 5 router violations after the ECO
