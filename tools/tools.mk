@@ -7,8 +7,9 @@ POPPY_CMD ?= poppy
 ECO_REPAIR ?= tools/hooks/eco_repair.tcl
 ECO_REPAIR_TOP ?= tools/hooks/eco_repair_top.tcl
 ECO_ROUTE ?= tools/hooks/eco_route.tcl
-# sourced by both repair hooks
+# sourced by both repair hooks and by the top's last slew fixes
 ECO_SHARED ?= tools/hooks/eco_slew.tcl
+ECO_FIX_SLEW ?= tools/hooks/eco_fix_slew.tcl
 
 LEVELS := lsu_bank lsu_req hudson_lsu
 SYNTH_RTL ?= rtl/lsu_pkg.sv $(filter-out rtl/lsu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
