@@ -171,7 +171,7 @@ TOP_STAGE_INPUTS := $(SDC_hudson_lsu) flow/read_corners.tcl $(OUTLINE_FILES_huds
   $(foreach view,ss ff,$(subst @CORNER@,$(view),$(BLOCK_LIBS_hudson_lsu)))
 TOP_BLOCK_GDS := $(foreach level,$(PARTITIONS),$(FLOW_OUT)/$(level)/$(level).gds)
 
-.PHONY: cts-hudson_lsu route-hudson_lsu eco-hudson_lsu finish-hudson_lsu
+.PHONY: cts-hudson_lsu route-hudson_lsu eco-hudson_lsu eco-fix-hudson_lsu finish-hudson_lsu
 
 # The clock at each partition's pin plus its view's insertion delay, against the top's registers, at SS
 # and FF in a session each: $(1) is the stage's database, $(2) the parasitics it adds.
@@ -204,9 +204,16 @@ eco-hudson_lsu: route-hudson_lsu
 	  "$(TOP_OUT)/eco.odb" \
 	  $(PNR_RUN) flow/eco.tcl
 
-finish-hudson_lsu: eco-hudson_lsu
-	@$(TOP_STAGE_ENV) FINISH_FROM=eco $(STAGE) $(TOP_OUT)/finish.sha256 \
-	  "$(TOP_OUT)/eco.odb $(TOP_STAGE_INPUTS) flow/finish.tcl" \
+# the last fixes on the repaired top: pins still over the slew limit, then the router's violations
+eco-fix-hudson_lsu: eco-hudson_lsu
+	@$(TOP_STAGE_ENV) ECO_FIX_SLEW=$(ECO_FIX_SLEW) $(STAGE) $(TOP_OUT)/eco_fix.sha256 \
+	  "$(TOP_OUT)/eco.odb $(TOP_STAGE_INPUTS) flow/eco_fix.tcl $(ECO_FIX_SLEW) $(ECO_SHARED)" \
+	  "$(TOP_OUT)/eco_fix.odb" \
+	  $(PNR_RUN) flow/eco_fix.tcl
+
+finish-hudson_lsu: eco-fix-hudson_lsu
+	@$(TOP_STAGE_ENV) FINISH_FROM=eco_fix $(STAGE) $(TOP_OUT)/finish.sha256 \
+	  "$(TOP_OUT)/eco_fix.odb $(TOP_STAGE_INPUTS) flow/finish.tcl" \
 	  "$(TOP_OUT)/final.odb $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(foreach view,ss tt ff,$(TOP_OUT)/hudson_lsu_$(view).spef)" \
 	  $(PNR_RUN) flow/finish.tcl
 	@LEVEL=hudson_lsu PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(BLOCK_LEFS_hudson_lsu)" \
