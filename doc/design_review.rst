@@ -332,7 +332,18 @@ global route (run records 12 and 14).
        ``u_req``, so legalization drops the buffers into the rows between the notch and ``u_req``; with 300
        of them there the top's global route overflowed by 1,007 tracks.
      - serious
-     - Partly fixed. The wires are placed unbuffered and the routed top's ECO buffers those over the slew
-       limit; the global route closes. Still open: they climb the first M7 track beside the blockage over
-       ``u_req``'s overhang, where one router violation and one slew miss remain (``signoff/pending``).
-     - the top's global route and sign-off (run 16)
+     - Fixed. The wires are placed unbuffered and the routed top's ECO buffers those over the slew limit;
+       the global route closes. Where they climb the first M7 track beside the blockage over ``u_req``'s
+       overhang, the ECO left one router violation and one pin over the slew limit (run 16); the top's last
+       ECO stage buffers that pin and moves the buffers beside the violation out of its way.
+     - the top's global route and sign-off (runs 16 and 17)
+   * - F8
+     - The port budgets count from the mean clock arrival. The top alone takes it over its own registers,
+       which its tree clocks about 47 ps (SS) after the partitions' flops; across the hierarchy the mean lies
+       among the partitions' flops. The top then met its L2 inputs' hold alone and missed it flat, by up to
+       19 ps at 548 inputs, and its outputs' setup read 101 ps worse flat.
+     - serious
+     - Fixed at the ports: the top's last ECO stage repairs hold at the L2 inputs and setup at its outputs
+       with their budgets moved by the offsets that flat timing gave. The cause, the tree's balance between
+       the top's registers and the partitions' flops, stays as it is.
+     - flat timing across the hierarchy, both modes, SS and FF (run 17)

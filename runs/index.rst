@@ -279,3 +279,14 @@ DRC have figures only where a run reached the clock tree and routing.
      - 0
      - 3 DRC markers, 1 router violation
      - 1 slew pin; 5 router violations after the ECO
+   * - 17-top-signoff
+     - 1f398e7
+     - sign-off
+     - ``hudson_lsu``
+     - +16.0
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - ``SIGNOFF PASS``; the partitions pass again on the GDS files it merges; flat timing met after the
+       last ECO stage
