@@ -99,6 +99,11 @@ figures-bad-case:
 	  $(PNR_RUN) -exit scripts/flat_timing.tcl < /dev/null > $(FIGURES_BAD)/flat_spef.log 2>&1; then \
 	  echo "flat_timing passed on a broken parasitics file"; exit 1; fi
 	@grep -q "^flat_timing: .* is not a SPEF file" $(FIGURES_BAD)/flat_spef.log || { echo "flat_timing gave no reason"; exit 1; }
+	@if LSU_MODE=func FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP=two_flops FLAT_NETLISTS=tests/cases/figures/two_flops.v \
+	  FLAT_SDC=tests/cases/figures/two_flops_tight.sdc FLAT_OUT=$(FIGURES_BAD)/flat_tight.txt \
+	  $(PNR_RUN) -exit scripts/flat_timing.tcl < /dev/null > $(FIGURES_BAD)/flat_tight.log 2>&1; then \
+	  echo "flat_timing passed a design that misses setup"; exit 1; fi
+	@grep -q "^flat_timing: mode func misses setup" $(FIGURES_BAD)/flat_tight.log || { echo "flat_timing did not judge the miss"; tail -3 $(FIGURES_BAD)/flat_tight.log; exit 1; }
 	@if LEVEL=lsu_bank DEF=$(FIGURES_BAD)/missing.def PARASITICS=placement SDC="$(SDC_lsu_bank)" OUT=$(FIGURES_BAD)/clock.txt \
 	  FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) -exit scripts/clock_figures.tcl < /dev/null > $(FIGURES_BAD)/clock.log 2>&1; then \
 	  echo "clock_figures passed without its layout"; exit 1; fi

@@ -219,6 +219,7 @@ foreach {check delay scene} {setup max slow hold min fast} {
     stop "no $check path at the $scene corner"
   }
   figure ${check}_${scene}_worst_ps [describe $worst]
+  set worst_slack($check) [slack_of $worst]
   set grouped {}
   foreach category {inside_partition partition_to_partition top_to_partition partition_to_top top_only} {
     if {![dict exists $categories $category]} {
@@ -268,3 +269,15 @@ set summary [open $out w]
 puts $summary [join $lines \n]
 close $summary
 puts [join $lines \n]
+
+# the figures stand in the summary either way; a negative worst slack fails the run
+set misses {}
+foreach check {setup hold} {
+  if {$worst_slack($check) < 0} {
+    lappend misses [format "%s by %.1f ps" $check [expr {-$worst_slack($check)}]]
+  }
+}
+if {[llength $misses] > 0} {
+  stop "mode $mode misses [join $misses {, }]"
+}
+puts "flat_timing: mode $mode meets setup and hold"
