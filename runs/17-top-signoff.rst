@@ -126,6 +126,10 @@ flops would cure the cause; it needs a new clock tree and route of the top and w
 
 Shift mode reads the same hold figures; its setup has microseconds of margin at the slow scan clock.
 
+The first flat reading had passed ``make flat-timing`` without a word, since the script only wrote figures.
+It now fails when a mode's worst setup or hold slack is negative, after writing them, and
+``make figures-bad-case`` shows it failing on two flops clocked at 20 ps.
+
 Sign-off of the top
 -------------------
 

@@ -69,7 +69,7 @@ fill strip now runs the whole height at the outer edge).
   at the notch corner (review row F7), and repairs the L2 inputs' hold and the outputs' setup against the
   whole design's mean clock arrival (review row F8).
 - Flat timing across the hierarchy in both modes at SS and FF (`make flat-timing`): setup +7.1 ps (inside
-  `u_req`), hold +8.6 ps (run 17).
+  `u_req`), hold +8.6 ps (run 17). A negative worst slack fails it.
 - The top's static drop: 2.18% against its 2.5%, with M8 and M9 straps at 10.8 um, every partition counted
   with its own run's power (run 17).
 - `rumur` is installed by `make model` where it is missing (Debian package), and the models ran in run 17.
