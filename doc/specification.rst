@@ -757,8 +757,9 @@ The top's own logic sits in two strips and two regions:
   victim wires beside ``u_bank1``'s fill and victim wires. The stage's 165 wires to ``u_bank0`` are placed and
   routed without buffers, because placement's repair put their buffers on the straight line to ``u_bank0``,
   in the rows along the notch, whose global route then overflowed. Unbuffered they reach up to 557 ps of
-  slew, so the routed top's ECO buffers those over the limit along their routed wires. One repeater each in
-  the channel above ``u_req`` crowded its junction with the channel between the upper banks.
+  slew, so the routed top's ECO buffers those over the limit along their routed wires, and its last stage
+  the one whose driver can't grow. One repeater each in the channel above ``u_req`` crowded its junction
+  with the channel between the upper banks.
 
 The top's ports follow the notch: requests on the horizontal notch edge, facing ``u_req``'s request pins,
 load results on the vertical notch edge, miss, fill and evict on the outer long edge (``x = 303.1``), and
@@ -793,6 +794,12 @@ bank grid is denser over the macro row.
 The clock tree runs from ``clk`` on the far short edge as a balanced trunk to one clock pin on each partition
 and to the top's strips. Each partition's latency is taken from its timing view, and the trunk is balanced
 against it.
+
+The balance is not reached: flat timing finds the top's own registers clocked about 47 ps (SS) after the
+mean over all ``clk`` registers, most of which lie in the partitions (run 17). The port budgets count from
+that mean, so across the hierarchy the L2 inputs have 25 ps less hold at FF, and the top's outputs 101 ps
+less setup at SS, than the top alone reads. The top's last ECO stage (``flow/eco_fix.tcl``) repairs those
+ports against budgets moved by these offsets, and flat timing in both modes is the check that they hold.
 
 Partition layout
 ^^^^^^^^^^^^^^^^
