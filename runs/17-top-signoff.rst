@@ -169,6 +169,11 @@ From the top's report::
     PASS  levels       2 of 2 items passed, 0 s
     SIGNOFF PASS hudson_lsu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The deck reads a sample of the top: 174 of its 868 windows a run. Two more draws on the same layout
+(``signoff run signoff/hudson_lsu.toml --only drc --seed 2``, then ``--seed 3``, each with its own
+``--out``) passed as well, with 137,169 and 144,209 markers in the 14 rules that the check does not judge
+(138,037 in the full run), so each read other windows.
+
 The pending rows of the top (``drc``, ``levels``, ``routing``, ``electrical``) are gone from
 ``signoff/pending``. Sign-off's hold at the top is thin (0.6 ps) on the paths from ``u_req`` into the miss
 registers; it reads them through the request partition's timing view, and flat timing gives the same paths

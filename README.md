@@ -86,8 +86,9 @@ fill strip now runs the whole height at the outer edge).
   budgets are met by the last ECO stage's repair with offsets that flat timing gave (review row F8), not by
   a balanced tree; sign-off's hold at the top is thin (+0.6 ps on the paths from `u_req` to the miss
   registers, +14.2 ps flat).
-- Sign-off's DRC deck ran on 174 of the top's 868 windows (its own sampling); the router reports no
-  violation over the whole die.
+- Sign-off's DRC deck samples the top: each run reads 174 of its 868 windows. The full run and two more
+  draws (`--only drc --seed 2` and `--seed 3`) found no judged marker; the router reports no violation over
+  the whole die. No run covers every window.
 
 ## Using the repository
 
