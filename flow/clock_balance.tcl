@@ -68,9 +68,11 @@ puts $report "clk at $corner from $stage.odb, in ps"
 puts $report [format "top registers: %d, mean %.1f, earliest %.1f, latest %.1f" $count $mean $earliest $latest]
 puts $report ""
 puts $report "Partitions: rising edge at the clk pin, the view's insertion delay (earliest and latest sink),"
-puts $report "and the pin's mean arrival plus each, against the top registers' mean."
+puts $report "the flops' mean arrival inside (latency stage), and the pin's mean arrival plus each, against"
+puts $report "the top registers' mean."
 puts $report ""
-puts $report [format "%-8s %7s %7s %6s %7s %7s %9s %9s" instance early late slew "view min" "view max" "min - top" "max - top"]
+puts $report [format "%-8s %7s %7s %6s %7s %7s %7s %9s %9s %10s" instance early late slew "view min" "view max" \
+  "flops" "min - top" "max - top" "flops - top"]
 foreach inst [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]] {
   set pin [get_pins $inst/clk]
   lassign [rise_arrival $pin] early late
@@ -79,8 +81,12 @@ foreach inst [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlo
   set lib_file [string map [list @CORNER@ $view] [lsearch -inline $::env(BLOCK_LIBS) *$master*]]
   set inside_min [view_latency $lib_file min_clock_tree_path $slew]
   set inside_max [view_latency $lib_file max_clock_tree_path $slew]
+  set file [open [string map [list @CORNER@ $view] [lsearch -inline $::env(BLOCK_LATENCY) *$master*]]]
+  set inside_mean [string trim [read $file]]
+  close $file
   set at_pin [expr {($early + $late) / 2.0}]
-  puts $report [format "%-8s %7.1f %7.1f %6.1f %7.1f %7.1f %9.1f %9.1f" $inst $early $late $slew \
-    $inside_min $inside_max [expr {$at_pin + $inside_min - $mean}] [expr {$at_pin + $inside_max - $mean}]]
+  puts $report [format "%-8s %7.1f %7.1f %6.1f %7.1f %7.1f %7.1f %9.1f %9.1f %10.1f" $inst $early $late $slew \
+    $inside_min $inside_max $inside_mean [expr {$at_pin + $inside_min - $mean}] [expr {$at_pin + $inside_max - $mean}] \
+    [expr {$at_pin + $inside_mean - $mean}]]
 }
 close $report

@@ -29,9 +29,99 @@ foreach sdc $::env(SDC) {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Setup repair takes out placement's buffers where it can, which leaves some long wires over the
-# slew limit, so the limits are repaired before hold.
-repair_timing -setup
+# The builder sets each partition pin against its view's latest sink, which left the partitions' flops
+# about 50 ps (SS) ahead of the top's registers, while the port budgets count from the mean over both
+# (run 17). Buffers close the gap between the top's registers and each pin's arrival plus its
+# partition's own mean, as the latency stage measured it, to within half a buffer. They go ahead of the
+# leaf buffer that drives the pins, beside that buffer's own driver, which keeps them out of the
+# junction of the channels above u_req, where the upper banks' leaf stands.
+proc slow_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts_top: no arrival of clk at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts_top: net [$net getName] has no driver"
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set arrivals {}
+foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+  if {![[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
+    lappend arrivals [slow_arrival $pin]
+  }
+}
+set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# the partitions' pins by the leaf buffer that drives them
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set leaf [[net_driver [[$inst findITerm clk] getNet]] getInst]
+    dict lappend leaves [$leaf getName] [$inst getName]
+  }
+}
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_limit 8
+foreach leaf [lsort [dict keys $leaves]] {
+  set insts [dict get $leaves $leaf]
+  set inside {}
+  foreach inst $insts {
+    set master [[[$block findInst $inst] getMaster] getName]
+    set file [open [string map [list @CORNER@ ss] [lsearch -inline $::env(BLOCK_LATENCY) *$master*]]]
+    lappend inside [string trim [read $file]]
+    close $file
+  }
+  # ahead of the leaf where it drives partition pins alone, else ahead of the pins, beside the leaf
+  set leaf_inst [$block findInst $leaf]
+  set leaf_output [net_driver [[[$block findInst [lindex $insts 0]] findITerm clk] getNet]]
+  set loads [expr {[llength [[$leaf_output getNet] getITerms]] - 1}]
+  if {$loads == [llength $insts]} {
+    foreach iterm [$leaf_inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set leaf_input $iterm
+      }
+    }
+    set delay_loads [get_pins $leaf/[[$leaf_input getMTerm] getName]]
+    set beside [[net_driver [$leaf_input getNet]] getInst]
+  } else {
+    set delay_loads [get_pins [lmap inst $insts {string cat $inst /clk}]]
+    set beside $leaf_inst
+  }
+  set location [lmap value [$beside getLocation] {expr {double($value) / $dbu}}]
+  set step 0
+  set count 0
+  while {1} {
+    set gaps [lmap inst $insts latency $inside {
+      expr {$top_mean - [slow_arrival [get_pins $inst/clk]] - $latency}}]
+    set gap [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
+    if {$count > 0} {
+      set step [expr {$was - $gap}]
+    }
+    if {$count >= $delay_limit || $gap <= $step / 2.0 || ($count > 0 && $step <= 0)} {
+      break
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins $delay_loads -location $location \
+      -buffer_name clk_delay_$leaf -net_name clk_delay_$leaf
+    estimate_parasitics -placement
+    set was $gap
+    incr count
+  }
+  puts [format "cts_top: %s (%s) behind %d buffers, flops' mean %.1f ps from the top's registers at SS" \
+    $leaf [join $insts ", "] $count [expr {-$gap}]]
+}
+
+# Setup repair keeps placement's buffers. With the partitions clocked later it took out 60 to 74 of
+# them in the junction of the channels above u_req, and detailed routing then stopped there with about
+# 1,300 violations. Any long wire over the slew limit is repaired before hold.
+repair_timing -setup -skip_buffer_removal
 repair_design
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement

@@ -112,6 +112,23 @@ model-$(1): $(if $(filter place,$(MODEL_FROM_$(1))),place-$(1),finish-$(1))
 endef
 $(foreach level,lsu_bank lsu_req,$(eval $(call flow_model,$(level))))
 
+# The flops' mean clock arrival inside each routed partition at SS and FF, which the top's tree
+# balances its own registers against.
+define flow_latency
+latency-$(1): finish-$(1)
+	@for corner in SS FF; do \
+	  view=$$$$(echo $$$$corner | tr A-Z a-z); \
+	  LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) CORNER=$$$$corner \
+	    MODEL_SDC="$$(MODEL_SDC_$(1))" \
+	    $$(STAGE) $$(FLOW_OUT)/$(1)/latency_$$$$corner.sha256 \
+	    "$$(FLOW_OUT)/$(1)/final.odb $$(FLOW_OUT)/$(1)/$(1)_$$$$view.spef $$(MODEL_SDC_$(1)) flow/read_liberty.tcl flow/latency.tcl" \
+	    "$$(FLOW_OUT)/$(1)/$(1)_$$$$view.latency" \
+	    $$(PNR_RUN) flow/latency.tcl || exit 1; \
+	done
+endef
+$(foreach level,lsu_bank lsu_req,$(eval $(call flow_latency,$(level))))
+BLOCK_LATENCY_hudson_lsu := $(FLOW_OUT)/lsu_bank/lsu_bank_@CORNER@.latency $(FLOW_OUT)/lsu_req/lsu_req_@CORNER@.latency
+
 # the partitions from placement to GDS: clock tree, routing, fill and the merged layout
 PARTITIONS := lsu_bank lsu_req
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -119,7 +136,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(P
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: $(foreach level,$(PARTITIONS),cts-$(level) route-$(level) eco-$(level) finish-$(level))
+.PHONY: $(foreach level,$(PARTITIONS),cts-$(level) route-$(level) eco-$(level) finish-$(level) latency-$(level))
 
 define flow_partition
 cts-$(1): place-$(1)
@@ -166,7 +183,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call flow_partition,$(level))))
 # the top from placement to GDS on the partitions' views, its layout merged with theirs
 TOP_OUT := $(FLOW_OUT)/hudson_lsu
 TOP_STAGE_ENV = LSU_MODE=layout THREADS=$(FLOW_THREADS_hudson_lsu) OUTLINE=$(OUTLINE_hudson_lsu) LEVEL=hudson_lsu OUT=$(TOP_OUT) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-  SDC="$(SDC_hudson_lsu)" BLOCK_LIBS="$(BLOCK_LIBS_hudson_lsu)"
+  SDC="$(SDC_hudson_lsu)" BLOCK_LIBS="$(BLOCK_LIBS_hudson_lsu)" BLOCK_LATENCY="$(BLOCK_LATENCY_hudson_lsu)"
 TOP_STAGE_INPUTS := $(SDC_hudson_lsu) flow/read_corners.tcl $(OUTLINE_FILES_hudson_lsu) flow/hudson_lsu.tcl \
   $(foreach view,ss ff,$(subst @CORNER@,$(view),$(BLOCK_LIBS_hudson_lsu)))
 TOP_BLOCK_GDS := $(foreach level,$(PARTITIONS),$(FLOW_OUT)/$(level)/$(level).gds)
@@ -179,14 +196,14 @@ top_balance = for corner in SS FF; do \
 	  view=$$(echo $$corner | tr A-Z a-z); \
 	  $(TOP_STAGE_ENV) CORNER=$$corner BALANCE_FROM=$(1) \
 	    $(STAGE) $(TOP_OUT)/$(1)_balance_$$corner.sha256 \
-	    "$(TOP_OUT)/$(1).odb $(2) $(SDC_hudson_lsu) flow/read_liberty.tcl flow/clock_balance.tcl $(subst @CORNER@,$$view,$(BLOCK_LIBS_hudson_lsu))" \
+	    "$(TOP_OUT)/$(1).odb $(2) $(SDC_hudson_lsu) flow/read_liberty.tcl flow/clock_balance.tcl $(subst @CORNER@,$$view,$(BLOCK_LIBS_hudson_lsu) $(BLOCK_LATENCY_hudson_lsu))" \
 	    "$(TOP_OUT)/reports/$(1)_clock_balance_$$view.rpt" \
 	    $(PNR_RUN) flow/clock_balance.tcl || exit 1; \
 	done
 
-cts-hudson_lsu: place-hudson_lsu
+cts-hudson_lsu: place-hudson_lsu latency-lsu_bank latency-lsu_req
 	@$(TOP_STAGE_ENV) $(STAGE) $(TOP_OUT)/cts.sha256 \
-	  "$(TOP_OUT)/place.odb $(TOP_STAGE_INPUTS) flow/cts_top.tcl" \
+	  "$(TOP_OUT)/place.odb $(TOP_STAGE_INPUTS) flow/cts_top.tcl $(subst @CORNER@,ss,$(BLOCK_LATENCY_hudson_lsu))" \
 	  "$(TOP_OUT)/cts.odb" \
 	  $(PNR_RUN) flow/cts_top.tcl
 	@$(call top_balance,cts)
