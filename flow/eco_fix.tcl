@@ -1,7 +1,7 @@
 # The top's last fixes on its routed, repaired layout (eco.odb), each local: the pins still over the
-# slew limit that the ECO's second slew round could not take by a larger driver, hold at the L2 inputs
-# as flat timing across the hierarchy reads it, and the router violations that the ECO's detailed route
-# left where its buffers stand close together.
+# slew limit that the ECO's second slew round could not take by a larger driver, setup on the few paths
+# between banks that flat timing reads worse than the banks' views, and the router violations that the
+# ECO's detailed route left where its buffers stand close together.
 set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/read_corners.tcl
 source $::env(FLOW_DIR)/$::env(OUTLINE)
@@ -22,32 +22,13 @@ if {![info exists eco_fix_window]} {
 if {![info exists eco_fix_rounds]} {
   set eco_fix_rounds 3
 }
-# Port timing as the whole design reads it. The port budgets count from the mean clock arrival
-# (at_mean_arrival). Seen alone, the top takes that mean over its own registers; across the hierarchy
-# it is the mean over the partitions' flops as well, which the top's tree clocks earlier than its own
-# registers. On the same paths flat timing read hold 25 ps worse at FF (fill_data[502]: -19.0 ps flat,
-# +6.3 ps alone; 548 L2 inputs short of hold) and setup 101 ps worse at SS (miss_addr[13]: -2.8 ps flat
-# after the hold repair, +98.4 ps alone) than the top alone (run 17). The step repairs the L2 inputs'
-# hold and the outputs' setup of the top's own registers with their budgets moved by these offsets,
-# and the constraints are read again afterwards.
-if {![info exists eco_fix_input_hold_offset]} {
-  set eco_fix_input_hold_offset 25
+# The banks' views carry no derate on their inner paths, which the top derates only at their pins.
+# Flat timing read the hit exchange from u_bank1 into u_bank3's SRAM write mask 29 ps worse than the
+# top alone (run 18: ok_in[14], +27.3 ps alone, -1.7 ps flat), and three of u_bank3's ok_in pins were
+# the top's only endpoints under 45 ps. Setup is repaired to this margin, in ps.
+if {![info exists eco_fix_setup_margin]} {
+  set eco_fix_setup_margin 45
 }
-if {![info exists eco_fix_output_setup_offset]} {
-  set eco_fix_output_setup_offset 101
-}
-# the L2 inputs, and the outputs that the top's registers drive with their budgets as
-# constraints/hudson_lsu.sdc sets them, in ps
-if {![info exists eco_fix_input_hold_ports]} {
-  set eco_fix_input_hold_ports {miss_ready fill_valid fill_addr* fill_way* fill_data* evict_ready}
-}
-if {![info exists eco_fix_output_budgets]} {
-  set eco_fix_output_budgets {
-    610 {miss_valid miss_addr* miss_size* miss_store miss_id* miss_port* miss_lines* fill_ready evict_valid evict_addr* evict_data*}
-    445 {ld_valid* ld_data* ld_id*}
-  }
-}
-
 read_db $::env(OUT)/eco.odb
 set ::clock_tree_built 1
 foreach sdc $::env(SDC) {
@@ -140,35 +121,13 @@ source $::env(ECO_FIX_SLEW)
 detailed_placement
 set drvs [route_again [touched_nets $block $before] $reports/eco_fix_drc.rpt " for slew"]
 
-# 2. Port timing against the whole design's mean clock arrival (see eco_fix_input_hold_offset).
-if {$eco_fix_input_hold_offset > 0 || $eco_fix_output_setup_offset > 0} {
-  set outside [at_mean_arrival clk]
-  set reference [lindex $outside end]
-  puts "eco_fix: the top's reference for port budgets is [get_full_name $reference],\
-    [get_property $reference arrival_min_rise] to [get_property $reference arrival_max_rise] ps"
-  set inputs [get_ports $eco_fix_input_hold_ports]
-  set_input_delay {*}$outside -min [expr {-$eco_fix_input_hold_offset}] $inputs
-  set outputs {}
-  foreach {budget patterns} $eco_fix_output_budgets {
-    set ports [get_ports $patterns]
-    set_output_delay {*}$outside -max [expr {$budget + $eco_fix_output_setup_offset}] $ports
-    set outputs [concat $outputs $ports]
-  }
-  report_checks -path_delay min -scenes fast -from $inputs -format end -group_path_count 5 -digits 1 \
-    > $reports/eco_fix_ports.rpt
-  report_checks -path_delay max -scenes slow -to $outputs -format end -group_path_count 5 -digits 1 \
-    >> $reports/eco_fix_ports.rpt
-  set before [cell_states $block]
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -skip_pin_swap
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-  detailed_placement
-  foreach sdc $::env(SDC) {
-    read_sdc $sdc
-  }
-  set_propagated_clock [all_clocks]
-  set drvs [route_again [touched_nets $block $before] $reports/eco_fix_drc.rpt " for the port budgets"]
-}
+# 2. Setup to eco_fix_setup_margin, with the constraints as they are, on the wires of step 1.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set before [cell_states $block]
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_fix_setup_margin -skip_pin_swap
+detailed_placement
+set drvs [route_again [touched_nets $block $before] $reports/eco_fix_drc.rpt " for setup between the banks"]
 
 # 3. Router violations: the cells of the nets that a marker names, standing within eco_fix_window of it,
 # move that far away from it along their row, and the legaliser finds them a place there. Their nets
@@ -229,6 +188,7 @@ puts "eco_fix: $drvs router violations left"
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max -digits 1 >> $reports/eco_fix_summary.rpt
 report_worst_slack -min -digits 1 >> $reports/eco_fix_summary.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1 > $reports/eco_fix_setup.rpt
 report_check_types -max_slew -violators > $reports/eco_fix_slew.rpt
 
 write_db $::env(OUT)/eco_fix.odb
