@@ -268,12 +268,13 @@ directed test, the message model or a layout run.
        with no overflow (see the specification, "Partitions").
      - the request partition's global route
 
-Floorplan rework
-----------------
+Floorplan and closure rework
+----------------------------
 
-The first full pass showed that the top did not route on the plan's arrangement. The cases below come from
+The first full pass showed that the top did not route on the plan's arrangement. Cases F1 to F7 come from
 its global route congestion, read by gcell and by the nets behind each place, and each fix was judged at
-global route (run records 12 and 14).
+global route (run records 12 and 14). F8 and F9 come from flat timing across the hierarchy, where it read
+the routed design worse than the top alone on the partitions' views (run records 17 and 18).
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +344,15 @@ global route (run records 12 and 14).
        among the partitions' flops. The top then met its L2 inputs' hold alone and missed it flat, by up to
        19 ps at 548 inputs, and its outputs' setup read 101 ps worse flat.
      - serious
-     - Fixed at the ports: the top's last ECO stage repairs hold at the L2 inputs and setup at its outputs
-       with their budgets moved by the offsets that flat timing gave. The cause, the tree's balance between
-       the top's registers and the partitions' flops, stays as it is.
-     - flat timing across the hierarchy, both modes, SS and FF (run 17)
+     - Fixed at the cause. The top's clock stage delays each partition's pin until the partition's flops,
+       by the mean that the latency stage measures inside it, meet the top's registers; the routed top
+       holds them within 8.2 ps at SS and FF. The repair at the ports with moved budgets (run 17) is gone.
+     - flat timing across the hierarchy, both modes, SS and FF; the top's sign-off (run 18)
+   * - F9
+     - A partition's timing view carries no derate on its inner paths, and the top derates only at its
+       pins. Flat timing reads the hit exchange from ``u_bank1`` into ``u_bank3``'s SRAM write mask 29 ps
+       worse than the top alone, and missed it by 1.7 ps once the partitions were clocked later (run 18).
+     - moderate
+     - Fixed in the top's last ECO stage, which repairs setup to 45 ps on the routed top, where only three of
+       ``u_bank3``'s ``ok_in`` pins had less.
+     - flat timing across the hierarchy (run 18)

@@ -795,11 +795,16 @@ The clock tree runs from ``clk`` on the far short edge as a balanced trunk to on
 and to the top's strips. Each partition's latency is taken from its timing view, and the trunk is balanced
 against it.
 
-The balance is not reached: flat timing finds the top's own registers clocked about 47 ps (SS) after the
-mean over all ``clk`` registers, most of which lie in the partitions (run 17). The port budgets count from
-that mean, so across the hierarchy the L2 inputs have 25 ps less hold at FF, and the top's outputs 101 ps
-less setup at SS, than the top alone reads. The top's last ECO stage (``flow/eco_fix.tcl``) repairs those
-ports against budgets moved by these offsets, and flat timing in both modes is the check that they hold.
+The tree builder sets each partition's pin against the latest sink of its view, and that alone left the
+partitions' flops about 47 ps (SS) before the top's registers (run 17). The port budgets count from the mean
+clock arrival over all registers, so the top's clock stage (``flow/cts_top.tcl``) then delays each partition
+pin. The latency stage (``flow/latency.tcl``) measures the mean clock arrival of each routed partition's
+flops behind its ``clk`` pin, at SS and FF. Buffers go ahead of the leaf buffer that drives the partition
+pins, until the pin's arrival plus that mean lies within half a buffer of the mean over the top's registers.
+Setup repair after the tree keeps placement's buffers, because removing them from the junction of the
+channels above ``u_req`` left the detailed route there unfinished. The routed top keeps every partition's
+flops within 8.2 ps of its own registers at SS and FF (run 18), and the clock balance reports
+(``reports/final_clock_balance_*.rpt``) give the figures for each partition.
 
 Partition layout
 ^^^^^^^^^^^^^^^^
