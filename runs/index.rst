@@ -290,3 +290,14 @@ DRC have figures only where a run reached the clock tree and routing.
      - 0
      - ``SIGNOFF PASS``; the partitions pass again on the GDS files it merges; flat timing met after the
        last ECO stage
+   * - 18-top-clock-balance
+     - 3520c7e
+     - sign-off
+     - ``hudson_lsu``
+     - +53.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - ``SIGNOFF PASS``; the tree balanced against the partitions' flops, flat timing met without moved
+       budgets; 23,735 cells of its own

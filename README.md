@@ -11,25 +11,26 @@ and the bank partition `lsu_bank`, placed four times with 10 SRAMs each.
 
 **State: signed off. All three levels pass their full `signoff run` (`SIGNOFF PASS`): the bank on its
 layout of run 14 and the request partition on the layout of commit d9aebb6, both judged again in run 17 on
-the GDS files that the top merges, and the top on the layout of commit 1f398e7 (run 17), with every
+the GDS files that the top merges, and the top on the layout of commit 3520c7e (run 18), with every
 partition counted by its own run.** Flat timing across the hierarchy meets in both modes at SS and FF
-(run 17). The RTL is frozen, and the outlines are fixed (see below). Figures come from the runs of record
-17 (commit 1f398e7 for the top) unless a row names another run; the runs are recorded in `runs/`.
+(run 18). The RTL is frozen, and the outlines are fixed (see below). Figures come from run 18 (commit
+3520c7e) for the top and flat timing, and from run 17 for the partitions, unless a row names another run;
+the runs are recorded in `runs/`.
 
 | target (specification) | measured | source |
 | --- | --- | --- |
-| `clk` 900 MHz at SS with OCV, uncertainty 30 ps | routed worst setup slack +11.7 ps (bank), +11.4 ps (request), +16.0 ps (top, on the partitions' views); flat across the hierarchy +7.1 ps | sign-off `slack`, run 17; `make flat-timing`, run 17 |
-| hold at FF, 8 ps uncertainty | +8.9 ps (bank), +3.9 ps (request), +0.6 ps (top); flat +8.6 ps | sign-off `slack`, run 17; `make flat-timing`, run 17 |
+| `clk` 900 MHz at SS with OCV, uncertainty 30 ps | routed worst setup slack +11.7 ps (bank), +11.4 ps (request), +53.1 ps (top, on the partitions' views); flat across the hierarchy +7.1 ps | sign-off `slack`, runs 17 and 18; `make flat-timing`, run 18 |
+| hold at FF, 8 ps uncertainty | +8.9 ps (bank), +3.9 ps (request), +5.0 ps (top); flat +7.5 ps | sign-off `slack`, runs 17 and 18; `make flat-timing`, run 18 |
 | four accesses per cycle on unit-stride 8-byte streams | 4.000 (aligned and unaligned loads and stores, 16-byte-stride stores), also at 6 and 12 slots | `+test=workload`, `make bench-slots` |
 | load latency at most 11 cycles | 10 (8 for an isolated hit) | testbench, every run |
 | port budgets 390 / 445 / 610 ps and 4 ns | constrained with `at_mean_arrival`; partition budgets in `constraints/budgets.rst` | sign-off `sdc`, `constrained` |
 | utilization 46% bank, 52% request | 52.5% and 51.6% routed | `make layout-figures-LEVEL`, runs 16 and 17 |
 | plain channels at most 12 um | 11.064 to 11.976 um | top outline, `make layout-figures` |
 | routing layers M1 to M6 (partitions), M1 to M7 (top), supply M8 and M9 | set in the flow; routed within them | sign-off `routing` |
-| static IR drop at most 3% (2.5% top, 0.5% each partition) | bank 0.25%, request 0.10%, top 2.06% (VDD) and 2.18% (VSS) on the bump sources with every partition's power | sign-off `ir`, runs 14, 16 and 17 |
-| SRAM power 1.5 mW each | 15.0 mW of the bank's 20.2 mW; 92.5 mW for the whole design at the workload | sign-off `power`, runs 14 and 17 |
-| SLVT at most 25% of cells | 0.7% bank, 1.4% request, 0.2% top at synthesis; 0.1%, 12.0% and 0.5% in the routed layouts | `scripts/count_cells.py`, `make layout-figures`, run 17 |
-| about 104,000 placed cells, 40 SRAMs | 87,255 synthesized with the four banks (11,492 a bank, 34,761 request, 6,526 top), `SLOTS` = 8; 151,287 in the routed layouts (17,580 a bank, 55,278 request, 25,689 top), 40 SRAMs | `make synth`, run 13; `make layout-figures`, run 17 |
+| static IR drop at most 3% (2.5% top, 0.5% each partition) | bank 0.25%, request 0.10%, top 2.06% (VDD) and 2.18% (VSS) on the bump sources with every partition's power | sign-off `ir`, runs 14, 16 and 18 |
+| SRAM power 1.5 mW each | 15.0 mW of the bank's 20.2 mW; 92.4 mW for the whole design at the workload | sign-off `power`, runs 14 and 18 |
+| SLVT at most 25% of cells | 0.7% bank, 1.4% request, 0.2% top at synthesis; 0.1%, 12.0% and 0.1% in the routed layouts | `scripts/count_cells.py`, `make layout-figures`, runs 17 and 18 |
+| about 104,000 placed cells, 40 SRAMs | 87,255 synthesized with the four banks (11,492 a bank, 34,761 request, 6,526 top), `SLOTS` = 8; 149,333 in the routed layouts (17,580 a bank, 55,278 request, 23,735 top), 40 SRAMs | `make synth`, run 13; `make layout-figures`, runs 17 and 18 |
 | scan chains of at most 300 flops, one clock domain each | 16 x 198 (bank), 31 x 268 and 1 x 45 (request), 8 x 272 (top); shift test passes | run 05, CI |
 | coverage 90% of lines and branches | 100% and 100% (bank), 99.4% and 98.6% (request), 99.6% and 99.2% (top) | sign-off `coverage`, CI |
 | mutants (85% of 30, 70% of 20 control) | bank 90% and 95%, request 93% and 100%, top 97% and 100% | sign-off `mutants`, run 15, CI |
@@ -44,7 +45,7 @@ fill strip now runs the whole height at the outer edge).
 ## Closed
 
 - Specification, interface and review tables (`doc/`), with the sizes and margins derived, including the
-  cases of the second review (S1 to S5) and of the floorplan rework (F1 to F8).
+  cases of the second review (S1 to S5) and of the floorplan and closure rework (F1 to F9).
 - Two Murphi protocol models (`protocol/`, `make model`), which pass with the miss port's rules (run 17:
   121,967 and 5,328,766 states, in 11 s and 126 s); each deliberately broken rule ends in an error trace
   (`make model-faults`); each finding is a rule of the specification and a testbench case.
@@ -64,14 +65,16 @@ fill strip now runs the whole height at the outer edge).
   budgets were split again for the mirrored `u_bank0` (review row F6), its input buffers are kept at
   placement, the repair after the clock tree keeps 80 ps of setup in hand and its ECO keeps 14 ps of hold
   and a second slew round. Its routed utilization is 51.6% against 52%.
-- The top: its full `signoff run` passes every check (run 17), after a last ECO stage (`flow/eco_fix.tcl`)
-  that buffers the one pin still over the slew limit, moves the buffers beside the router's last violation
-  at the notch corner (review row F7), and repairs the L2 inputs' hold and the outputs' setup against the
-  whole design's mean clock arrival (review row F8).
+- The top: its full `signoff run` passes every check (run 18). Its clock stage delays each partition's pin
+  until the partition's flops, by the mean that the latency stage measures inside it, meet the top's own
+  registers within 8.2 ps at SS and FF (review row F8). A last ECO stage (`flow/eco_fix.tcl`) buffers the
+  one pin still over the slew limit, keeps 45 ps of setup on the hit exchange between banks, which the
+  banks' views read 29 ps better than flat timing (review row F9), and moves the buffers beside the
+  router's last violations at the notch corner (review row F7).
 - Flat timing across the hierarchy in both modes at SS and FF (`make flat-timing`): setup +7.1 ps (inside
-  `u_req`), hold +8.6 ps (run 17). A negative worst slack fails it.
+  `u_req`), hold +7.5 ps (run 18). A negative worst slack fails it.
 - The top's static drop: 2.18% against its 2.5%, with M8 and M9 straps at 10.8 um, every partition counted
-  with its own run's power (run 17).
+  with its own run's power (runs 17 and 18).
 - `rumur` is installed by `make model` where it is missing (Debian package), and the models ran in run 17.
 
 ## Open
@@ -79,16 +82,15 @@ fill strip now runs the whole height at the outer edge).
 - The bank's routed utilization is 52.5% against the specification's 46% (hold and port buffers; its placed
   48.0% is a listed miss of the floorplan check, `signoff/pending`).
 - The notch takes 20.9% of the bounding box, against "about a quarter" in the requirements.
-- The routed layouts hold 151,287 cells, 45% over the requirements' 104,000: most of the difference is
+- The routed layouts hold 149,333 cells, 44% over the requirements' 104,000: most of the difference is
   buffers (port buffers at every partition port, hold buffers on the slot bus inputs and at the L2 inputs,
   and the top's long wires).
-- The top's clock tree clocks its own registers about 47 ps (SS) after the partitions' flops. The port
-  budgets are met by the last ECO stage's repair with offsets that flat timing gave (review row F8), not by
-  a balanced tree; sign-off's hold at the top is thin (+0.6 ps on the paths from `u_req` to the miss
-  registers, +14.2 ps flat).
-- Sign-off's DRC deck samples the top: each run reads 174 of its 868 windows. The full run and two more
-  draws (`--only drc --seed 2` and `--seed 3`) found no judged marker; the router reports no violation over
-  the whole die. No run covers every window.
+- Sign-off's DRC deck samples the top: each run reads 174 of its 868 windows. The full run of run 18 found
+  no judged marker, and on the layout of run 17 two more draws did not either; the router reports no
+  violation over the whole die. No run covers every window.
+- The partitions' timing views carry no derate on their inner paths, so the top alone reads paths that end
+  inside a partition better than flat timing does (29 ps on the hit exchange into `u_bank3`). The top keeps
+  a margin for it, and flat timing is the check (review row F9).
 
 ## Using the repository
 
