@@ -118,7 +118,7 @@ foreach leaf [lsort [dict keys $leaves]] {
     $leaf [join $insts ", "] $count [expr {-$gap}]]
 }
 
-# Setup repair keeps placement's buffers. With the partitions clocked later it took out 60 to 74 of
+# Setup repair keeps placement's buffers. With the partitions clocked later it took out 59 to 74 of
 # them in the junction of the channels above u_req, and detailed routing then stopped there with about
 # 1,300 violations. Any long wire over the slew limit is repaired before hold.
 repair_timing -setup -skip_buffer_removal

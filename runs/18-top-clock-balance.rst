@@ -63,10 +63,11 @@ Three builds of the clock stage were routed, each judged by its detailed route:
      - keeps placement's buffers (``-skip_buffer_removal``)
      - 0 violations after 26 minutes
 
-With the partitions clocked later, setup had more room after the tree, and the repair took 60 to 74 of
-placement's buffers out of the junction (365 there after placement, 291 to 306 after the tree). The
-junction's wires on M2 to M4 grew by 7 to 10% and the router could not finish there. Keeping the buffers
-(build 3) routed clean, so the delay buffers' place was not the cause; they stay out of the junction.
+With the partitions clocked later, setup had more room after the tree, and the repair took 59 to 74 of
+placement's buffers out of the junction (365 there after placement, 291 to 306 after the tree). In build 1
+the junction's wires on M2 to M4 grew by 6 to 10% against run 17, and the router could not finish there.
+Build 2 had already moved the delay buffers out of the junction and failed there all the same, while
+build 3, which kept placement's buffers, routed clean. The delay buffers stay out of the junction.
 
 The last ECO stage
 ------------------
@@ -165,10 +166,12 @@ The worst hold at the top is now an L2 input into the top's own fill register, w
 timing read alike (+5.0 ps and +7.5 ps); the paths from ``u_req`` into the miss registers, which sign-off read
 at +0.6 ps in run 17, read +6.7 ps.
 
-Not run
--------
+Not run, and not covered
+------------------------
 
 The partitions were not run again: their layouts, views and GDS files are those of run 17, which the
-``levels`` check confirms. The DRC deck read its usual sample of 174 windows; no other draw was run on this
-layout. The comments in ``flow/cts_top.tcl`` were edited after build 3, so a rebuild redoes the top from its
+``levels`` check confirms. The DRC deck read its usual sample of 174 windows, and two more draws on the same
+layout (``--only drc --seed 2`` and ``--seed 3``, each with its own ``--out``) passed as well, with 140,416 and
+146,223 markers in the rules that the check does not judge (141,035 in the full run). No run covers every
+window. The comments in ``flow/cts_top.tcl`` were edited after build 3, so a rebuild redoes the top from its
 clock stage on, with the same commands.

@@ -85,9 +85,9 @@ fill strip now runs the whole height at the outer edge).
 - The routed layouts hold 149,333 cells, 44% over the requirements' 104,000: most of the difference is
   buffers (port buffers at every partition port, hold buffers on the slot bus inputs and at the L2 inputs,
   and the top's long wires).
-- Sign-off's DRC deck samples the top: each run reads 174 of its 868 windows. The full run of run 18 found
-  no judged marker, and on the layout of run 17 two more draws did not either; the router reports no
-  violation over the whole die. No run covers every window.
+- Sign-off's DRC deck samples the top: each run reads 174 of its 868 windows. The full run of run 18 and
+  two more draws on its layout (`--only drc --seed 2` and `--seed 3`) found no judged marker; the router
+  reports no violation over the whole die. No run covers every window.
 - The partitions' timing views carry no derate on their inner paths, so the top alone reads paths that end
   inside a partition better than flat timing does (29 ps on the hit exchange into `u_bank3`). The top keeps
   a margin for it, and flat timing is the check (review row F9).
