@@ -10,6 +10,8 @@ ECO_ROUTE ?= tools/hooks/eco_route.tcl
 # sourced by both repair hooks and by the top's last slew fixes
 ECO_SHARED ?= tools/hooks/eco_slew.tcl
 ECO_FIX_SLEW ?= tools/hooks/eco_fix_slew.tcl
+# setup repair after the top's clock tree
+CTS_REPAIR_TOP ?= tools/hooks/cts_repair_top.tcl
 
 LEVELS := lsu_bank lsu_req hudson_lsu
 SYNTH_RTL ?= rtl/lsu_pkg.sv $(filter-out rtl/lsu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
