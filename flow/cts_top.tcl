@@ -120,8 +120,13 @@ foreach leaf [lsort [dict keys $leaves]] {
 
 # Setup repair keeps placement's buffers. With the partitions clocked later it took out 59 to 74 of
 # them in the junction of the channels above u_req, and detailed routing then stopped there with about
-# 1,300 violations. Any long wire over the slew limit is repaired before hold.
-repair_timing -setup -skip_buffer_removal
+# 1,300 violations. The repair commands come from the tool settings (CTS_REPAIR), since they depend on
+# how far the tool's repair reaches. Any long wire over the slew limit is repaired before hold.
+if {[info exists ::env(CTS_REPAIR)] && $::env(CTS_REPAIR) ne ""} {
+  source $::env(CTS_REPAIR)
+} else {
+  repair_timing -setup -skip_buffer_removal
+}
 repair_design
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement

@@ -202,8 +202,8 @@ top_balance = for corner in SS FF; do \
 	done
 
 cts-hudson_lsu: place-hudson_lsu latency-lsu_bank latency-lsu_req
-	@$(TOP_STAGE_ENV) $(STAGE) $(TOP_OUT)/cts.sha256 \
-	  "$(TOP_OUT)/place.odb $(TOP_STAGE_INPUTS) flow/cts_top.tcl $(subst @CORNER@,ss,$(BLOCK_LATENCY_hudson_lsu))" \
+	@$(TOP_STAGE_ENV) CTS_REPAIR=$(CTS_REPAIR_TOP) $(STAGE) $(TOP_OUT)/cts.sha256 \
+	  "$(TOP_OUT)/place.odb $(TOP_STAGE_INPUTS) flow/cts_top.tcl $(CTS_REPAIR_TOP) $(subst @CORNER@,ss,$(BLOCK_LATENCY_hudson_lsu))" \
 	  "$(TOP_OUT)/cts.odb" \
 	  $(PNR_RUN) flow/cts_top.tcl
 	@$(call top_balance,cts)

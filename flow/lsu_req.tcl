@@ -6,17 +6,25 @@ set core_margin 1.08
 set core_area [list $core_margin $core_margin [um [expr {$req_width - $core_margin}]] [um [expr {$req_height - $core_margin}]]]
 
 set utilization_target 52
-set place_density 0.62
+# At 0.62 the placer left both ends of the strip empty and packed the rest so that, with global route
+# closed, detailed routing kept 33,044 violations all over it. At 0.58 and 0.55 it routed clean.
+set place_density 0.58
 set min_routing_layer M2
 set max_routing_layer M6
 set scan_chains 32
 set pdn_script pdn_partition.tcl
 set abstract 1
 
-# No repair at global route: the buffers and hold cells it adds land in the middle of the upper edge,
-# where the two bus copies leave the strip, and detailed routing then kept about 1,400 violations there
-# (about 2,300 with setup repair alone).
-set route_repair 0
+# No buffers at global route: the buffers and hold cells that a full repair adds land in the middle of
+# the upper edge, where the two bus copies leave the strip, and detailed routing then kept about 1,400
+# violations there (about 2,300 with setup repair alone). Drivers are sized again instead, since the
+# slot registers' far copy-0 bits detour round that middle and reached it with x1 inverters at up to
+# 355 ps of slew, 172 ps late.
+set route_repair sizes
+set route_setup_margin 20
+
+# The router gave up with 3 edges one track short in that middle, which its last pass then cleared.
+set route_last_pass 1
 
 # Placement's setup repair folded six request inputs' buffers into the logic that it rebuilt, and the
 # partition's electrical rules want one at every port.

@@ -20,6 +20,14 @@ file mkdir $reports
 # global route; any overflow stops the stage here, unless the level lets it through for a first pass
 if {[info exists route_allow_congestion] && $route_allow_congestion} {
   global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion
+} elseif {[info exists route_last_pass] && $route_last_pass} {
+  # The router stops its extra iterations with a few edges still short and gives up, but let
+  # through it finishes them. Any congested edge it then reports still stops the stage.
+  file delete $reports/congestion.rpt
+  global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion
+  if {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt] > 0} {
+    error "route: global route left congested edges, see $reports/congestion.rpt"
+  }
 } else {
   global_route -congestion_report_file $reports/congestion.rpt -verbose
 }
@@ -32,7 +40,17 @@ report_worst_slack -min -digits 1 >> $reports/groute_summary.rpt
 if {![info exists route_repair]} {
   set route_repair 1
 }
-if {$route_repair} {
+if {$route_repair eq "sizes"} {
+# Drivers sized again for the routed wires, with no new buffers, where buffers would land in the
+# crowded rows.
+repair_timing -setup -skip_buffering -setup_margin $route_setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 >> $reports/groute_summary.rpt
+report_worst_slack -min -digits 1 >> $reports/groute_summary.rpt
+} elseif {$route_repair} {
 repair_design
 global_route -start_incremental
 detailed_placement

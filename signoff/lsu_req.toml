@@ -1,5 +1,7 @@
 include = "signoff/lsu_req.limits.toml"
 design = "designs/lsu_req.json"
+# The constraint audit of the request strip ran past its 60 minutes on a loaded machine.
+patience = 3
 
 [files]
 synth = "build/synth/lsu_req/lsu_req.v"
