@@ -1,7 +1,8 @@
 include = "signoff/lsu_req.limits.toml"
 design = "designs/lsu_req.json"
-# The constraint audit of the request strip ran past its 60 minutes on a loaded machine.
-patience = 3
+# The constraint audit walks the strip's 5,100 ports one at a time, 20 to 46 a minute, about four hours
+# in all, where the default allows one.
+patience = 5
 
 [files]
 synth = "build/synth/lsu_req/lsu_req.v"
