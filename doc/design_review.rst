@@ -274,7 +274,8 @@ Floorplan and closure rework
 The first full pass showed that the top did not route on the plan's arrangement. Cases F1 to F7 come from
 its global route congestion, read by gcell and by the nets behind each place, and each fix was judged at
 global route (run records 12 and 14). F8 and F9 come from flat timing across the hierarchy, where it read
-the routed design worse than the top alone on the partitions' views (run records 17 and 18).
+the routed design worse than the top alone on the partitions' views (run records 17 and 18). F10 and F11
+come from the rebuild of every level from the repository on a new machine (run record 19).
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +346,10 @@ the routed design worse than the top alone on the partitions' views (run records
        19 ps at 548 inputs, and its outputs' setup read 101 ps worse flat.
      - serious
      - Fixed at the cause. The top's clock stage delays each partition's pin until the partition's flops,
-       by the mean that the latency stage measures inside it, meet the top's registers; the routed top
-       holds them within 8.2 ps at SS and FF. The repair at the ports with moved budgets (run 17) is gone.
+       by the mean that the latency stage measures inside it, meet the top's registers; the routed top of
+       run 18 held them within 8.2 ps at SS and FF, and that of run 19 within 27.4 ps, where the one delay
+       buffer ahead of ``u_bank3`` takes it past the mean. The repair at the ports with moved budgets (run
+       17) is gone.
      - flat timing across the hierarchy, both modes, SS and FF; the top's sign-off (run 18)
    * - F9
      - A partition's timing view carries no derate on its inner paths, and the top derates only at its
@@ -356,3 +359,18 @@ the routed design worse than the top alone on the partitions' views (run records
      - Fixed in the top's last ECO stage, which repairs setup to 45 ps on the routed top, where only three of
        ``u_bank3``'s ``ok_in`` pins had less.
      - flat timing across the hierarchy (run 18)
+   * - F10
+     - At a placement density of 0.62 the request strip's placer leaves both ends of the strip nearly empty
+       and packs the rest, so that detailed routing keeps 33,044 violations after global route has closed,
+       and the slot registers reach copy 0's far pins over x1 inverters (172 ps late at global route).
+     - serious
+     - Fixed. The strip is placed at 0.58, and its drivers are sized again on the global routes, with no new
+       buffers in the crowded middle of its upper edge.
+     - the request partition's detailed route and sign-off (run 19)
+   * - F11
+     - After the top's tree, the router's setup repair sizes every cell together unless told to work on the
+       failing paths: for one endpoint 32 ps short it resized 6,597 cells and added 1,482 buffers, most in
+       the junction of the channels above ``u_req`` and at the notch corner, and the top no longer routed.
+     - serious
+     - Fixed. The repair after the tree works on the failing paths alone (2 cells resized).
+     - the top's detailed route and sign-off (run 19)

@@ -802,8 +802,12 @@ pin. The latency stage (``flow/latency.tcl``) measures the mean clock arrival of
 flops behind its ``clk`` pin, at SS and FF. Buffers go ahead of the leaf buffer that drives the partition
 pins, until the pin's arrival plus that mean lies within half a buffer of the mean over the top's registers.
 Setup repair after the tree keeps placement's buffers, because removing them from the junction of the
-channels above ``u_req`` left the detailed route there unfinished. The routed top keeps every partition's
-flops within 8.2 ps of its own registers at SS and FF (run 18), and the clock balance reports
+channels above ``u_req`` left the detailed route there unfinished. That repair works on the failing paths
+alone, since a repair of every cell after the tree crowded the same junction (review row F11). The routed
+top of run 18 kept every partition's flops within 8.2 ps of its own registers at SS and FF. In run 19 they
+lie within 27.4 ps (SS) and 16.3 ps (FF), both at ``u_bank3``: the stage adds a first buffer whenever a
+partition's flops are early at all, and keeps it even where it takes them further from the mean than they
+were, which the rule above does not allow. The clock balance reports
 (``reports/final_clock_balance_*.rpt``) give the figures for each partition.
 
 Partition layout
