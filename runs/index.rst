@@ -301,3 +301,33 @@ DRC have figures only where a run reached the clock tree and routing.
      - 0
      - ``SIGNOFF PASS``; the tree balanced against the partitions' flops, flat timing met without moved
        budgets; 23,735 cells of its own
+   * - 19-rebuild
+     - 7e73aba
+     - sign-off
+     - ``lsu_bank``
+     - +11.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - ``SIGNOFF PASS`` again, the same layout rebuilt on a new machine
+   * - 19-rebuild
+     - 7e73aba
+     - sign-off, all but the constraint audit, which was stopped
+     - ``lsu_req``
+     - +35.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - placed at 0.58 and sized at global route; 52,716 cells
+   * - 19-rebuild
+     - 7e73aba
+     - sign-off, 28 passed, ``levels`` failed
+     - ``hudson_lsu``
+     - +60.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - setup repair after the tree on failing paths alone; 23,673 cells of its own; flat +39.2 / +9.2 ps

@@ -4,19 +4,19 @@ hudson_lsu,bench_load_latency_cycles,10
 hudson_lsu,bench_stream_accesses_per_cycle,4
 hudson_lsu,bench_stream_end_ns,11347.2
 hudson_lsu,bench_stream_start_ns,5280
-hudson_lsu,cell_area_um2,2342.98
+hudson_lsu,cell_area_um2,2671.9
 hudson_lsu,core_area_um2,81904.4
 hudson_lsu,die_area_um2,83224.6
 hudson_lsu,excepted_endpoints,220
 hudson_lsu,exceptions,8
-hudson_lsu,hold_slack_ns,0.005031
+hudson_lsu,hold_slack_ns,0.009794
 hudson_lsu,max_delays_ns,1.111
 hudson_lsu,period_ns,1.111
-hudson_lsu,power_mw,92.3537
-hudson_lsu,setup_slack_ns,0.053123
+hudson_lsu,power_mw,85.5782
+hudson_lsu,setup_slack_ns,0.060313
 hudson_lsu,synth_cells,6526
 hudson_lsu,timed_endpoints,25206
-hudson_lsu,wire_length_um,660667
+hudson_lsu,wire_length_um,644602
 lsu_bank,bench_cycles,16004
 lsu_bank,bench_load_latency_cycles,10
 lsu_bank,bench_stream_accesses_per_cycle,4
