@@ -233,8 +233,10 @@ Not run, and not covered
 The request partition's constraint audit was not completed, so that partition is not signed off on its
 new layout, and neither is the top, whose ``levels`` check asks for it; both are rows of
 ``signoff/pending``. ``runs/signoff.csv`` still holds the request partition's figures of run 17, since
-neither of its runs here reached its end. The top's DRC deck read its usual sample of 174 windows; no
-other draw was made on this layout. ``flow/route.tcl`` changed after the bank was built; its
+neither of its runs here reached its end. The top's DRC deck read its usual sample of 174 windows in the full
+run, and two more draws on the same layout (``--only drc --seed 2`` and ``--seed 3``, each with its own
+``--out``) passed as well, with 134,837 and 140,532 markers in the rules that the check does not judge
+(133,618 in the full run). No run covers every window. ``flow/route.tcl`` changed after the bank was built; its
 settings for the bank are unchanged, and the bank's route, ECO and finish stages, run again from its clock
 tree outside the build folder, gave a DEF byte for byte the signed-off one. The bank's GDS file, which its
 sign-off and the top's ``levels`` check read, was not written again.

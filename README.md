@@ -101,8 +101,8 @@ fill strip now runs the whole height at the outer edge).
   and the top's long wires).
 - Sign-off's DRC deck samples the top: each run reads 174 of its 868 windows. The full run of run 18 and
   two more draws on its layout (`--only drc --seed 2` and `--seed 3`) found no judged marker; the router
-  reports no violation over the whole die. The full run of run 19 read its usual sample on the new layout
-  and found none either. No run covers every window.
+  reports no violation over the whole die. The full run of run 19 and two more draws (seeds 2 and 3) read
+  the new layout and found none either. No run covers every window.
 - The partitions' timing views carry no derate on their inner paths, so the top alone reads paths that end
   inside a partition better than flat timing does (29 ps on the hit exchange into `u_bank3`). The top keeps
   a margin for it, and flat timing is the check (review row F9).
