@@ -126,8 +126,8 @@ set_input_delay {*}$apb_outside -min 0 $apb_in
 set_output_delay {*}$apb_outside -max 4000 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 
-# rst_n and presetn are raw reset pins with no clock of their own: rst_n is read only by the
-# first stage of its synchronizer, presetn only by u_req, which synchronizes it
+# rst_n and presetn are raw reset pins with no clock of their own, read only by the first stages of
+# their synchronizers here and in u_req
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # an asynchronous pin has no hold relation
 set_false_path -hold -from [get_ports {rst_n presetn}]

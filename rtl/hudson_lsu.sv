@@ -63,14 +63,17 @@ module hudson_lsu
   logic [BANKS-1:0] bank_rst_n;
   logic             result_rst_n;
   logic             fill_rst_n;
+  logic             owed_clear;
 
   lsu_reset u_reset (
     .clk         (clk),
     .rst_n       (rst_n),
+    .presetn     (presetn),
     .req_rst_n   (req_rst_n),
     .bank_rst_n  (bank_rst_n),
     .result_rst_n(result_rst_n),
-    .fill_rst_n  (fill_rst_n)
+    .fill_rst_n  (fill_rst_n),
+    .owed_clear  (owed_clear)
   );
 
   // slot bus and outcomes
@@ -98,6 +101,8 @@ module hudson_lsu
   logic                               fill_req;
   logic                               fill_go;
   logic                               fill_done;
+  logic                               fill_open;
+  logic                               fill_taken;
   logic [LINE_BITS-1:0]               fill_line;
   logic                               cmd_start;
   logic [SET_BITS-1:0]                cmd_set;
@@ -345,6 +350,7 @@ module hudson_lsu
     .fill_req       (fill_req),
     .fill_go        (fill_go),
     .fill_done      (fill_done),
+    .fill_open      (fill_open),
     .fill_line      (fill_line),
     .cmd_start      (cmd_start),
     .cmd_set        (cmd_set),
@@ -421,9 +427,12 @@ module hudson_lsu
     .bank_fill_share(bank_fill_share[3])
   );
 
+  assign fill_taken = fill_valid & fill_ready;
+
   lsu_miss u_miss (
     .clk       (clk),
     .rst_n     (fill_rst_n),
+    .owed_clear(owed_clear),
     .mreq_valid(mreq_valid),
     .mreq_ready(mreq_ready),
     .mreq_addr (mreq_addr),
@@ -432,6 +441,8 @@ module hudson_lsu
     .mreq_id   (mreq_id),
     .mreq_port (mreq_port),
     .mreq_lines(mreq_lines),
+    .fill_taken(fill_taken),
+    .fill_open (fill_open),
     .fill_done (fill_done),
     .evict_valid(evict_valid),
     .evict_addr(evict_addr),

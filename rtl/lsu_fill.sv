@@ -16,6 +16,7 @@ module lsu_fill
   output logic                          fill_req,
   input  logic                          fill_go,
   output logic                          fill_done,
+  output logic                          fill_open,
   output logic [LINE_BITS-1:0]          fill_line,
   output logic                          cmd_start,
   output logic [SET_BITS-1:0]           cmd_set,
@@ -83,6 +84,8 @@ module lsu_fill
   end
 
   assign fill_req = fill_waiting;
+  // from acceptance until the victims are seen
+  assign fill_open = fill_waiting | fill_busy;
   assign fill_line = line;
   assign cmd_set = line[SET_BITS-1:0];
   assign cmd_tag = line[LINE_BITS-1:SET_BITS];

@@ -1,6 +1,7 @@
 module lsu_miss (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        owed_clear,
   input  logic        mreq_valid,
   output logic        mreq_ready,
   input  logic [39:0] mreq_addr,
@@ -9,6 +10,8 @@ module lsu_miss (
   input  logic [7:0]  mreq_id,
   input  logic [1:0]  mreq_port,
   input  logic [1:0]  mreq_lines,
+  input  logic        fill_taken,
+  input  logic        fill_open,
   input  logic        fill_done,
   input  logic        evict_valid,
   input  logic [33:0] evict_addr,
@@ -82,19 +85,25 @@ module lsu_miss (
   // request, so an older fill or an unaccepted eviction of that line could otherwise bring back stale
   // data. A request's two lines lie in neighbouring sets, so neither of its fills can replace the
   // other line. fill_done comes after the fill's victim is in the evict buffer.
+  //
+  // unanswered counts the fills that the handler still owes. It is kept through a core reset, since the
+  // handler answers the requests it took before it, and the fills that answer them must come before the
+  // next request. A fill accepted at the edge that takes the request answers it. The count also takes a
+  // request and a fill at the edge where the reset takes effect, since both transfers are genuine. Only a
+  // reset of both domains at once, as at power-up, clears it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (owed_clear) begin
       unanswered <= '0;
     end else if (pop) begin
-      unanswered <= 2'(head.lines[0]) + 2'(head.lines[1]);
-    end else if (fill_done && unanswered != 0) begin
+      unanswered <= 2'(head.lines[0]) + 2'(head.lines[1]) - 2'(fill_taken);
+    end else if (fill_taken && unanswered != 0) begin
       unanswered <= unanswered - 2'd1;
     end
   end
 
   assign head_line = head.addr[39:6];
   assign evict_hit = evict_valid & ((evict_addr == head_line) | (evict_addr == head_line + 34'd1));
-  assign offer = head_valid & !pop & (unanswered == 0) & !fill_done & !evict_hit;
+  assign offer = head_valid & !pop & (unanswered == 0) & !fill_open & !fill_done & !evict_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

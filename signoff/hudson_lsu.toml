@@ -116,6 +116,13 @@ modes = ["func"]
 reason = "in functional capture scan_en holds every SE pin at 0, so no scan input reaches a capture; shift mode times the scan ports"
 
 [[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_sync.stage1"]
+modes = ["func"]
+reason = "the APB reset pin is synchronized as data by two flops into clk, where only a reset of both domains at once reads it"
+
+[[crossing]]
 scheme = "other"
 from = ["presetn"]
 reason = "the APB reset pin goes straight to u_req, which synchronizes it into pclk and clk under its own sign-off"

@@ -224,15 +224,25 @@ module hudson_lsu_reset_tb;
         apb_reset();
       join
     end else if (run == "core_first") begin
+      // both low at power-up, the core released long before the APB side
       phase <= "core_first";
-      core_reset();
+      rst_n <= 1'b0;
+      presetn <= 1'b0;
+      repeat (RESET_CYCLES) @(posedge pclk);
+      @(negedge clk);
+      rst_n <= 1'b1;
       repeat (SWEEP_LIMIT) @(negedge clk);
-      apb_reset();
+      @(negedge pclk);
+      presetn <= 1'b1;
     end else if (run == "apb_first") begin
       phase <= "apb_first";
-      apb_reset();
+      rst_n <= 1'b0;
+      presetn <= 1'b0;
+      repeat (RESET_CYCLES) @(posedge pclk);
+      @(negedge pclk);
+      presetn <= 1'b1;
       repeat (8) @(negedge clk);
-      core_reset();
+      rst_n <= 1'b1;
     end else begin
       $fatal(1, "unknown run %s", run);
     end
