@@ -33,16 +33,18 @@ module lsu_apb
     .q    (apb_rst_n)
   );
 
+  // The core's state is not reset from the APB side: the two synchronizers refill from the core within two
+  // pclk edges, so the APB side sees the core as it is from the first cycle after an APB reset.
   lsu_sync u_core_reset_sync (
     .clk  (pclk),
-    .rst_n(apb_rst_n),
+    .rst_n(1'b1),
     .d    (rst_n),
     .q    (core_alive)
   );
 
   lsu_sync u_ready_sync (
     .clk  (pclk),
-    .rst_n(apb_rst_n),
+    .rst_n(1'b1),
     .d    (core_ready),
     .q    (ready_seen)
   );
@@ -128,14 +130,16 @@ module lsu_apb
   logic [31:0] accesses;
   logic [31:0] misses;
 
+  // The clk side of the handshake follows the request through a core reset and is reset by the APB reset
+  // alone, so the snapshot is loaded once for each request and held until the request falls.
   lsu_sync u_apb_alive_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (apb_rst_n),
     .q    (apb_alive)
   );
 
-  assign handshake_rst_n = rst_n & apb_alive;
+  assign handshake_rst_n = apb_alive;
 
   lsu_sync u_ask_sync (
     .clk  (clk),
@@ -152,11 +156,10 @@ module lsu_apb
     end
   end
 
-  // ask_misses is held by pclk for as long as ask is high
+  // ask_misses is held by pclk for as long as ask is high. The snapshot is read only after the
+  // acknowledge, so it needs no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snapshot <= '0;
-    end else if (ask_seen && !snapshot_ack) begin
+    if (ask_seen && !snapshot_ack) begin
       snapshot <= ask_misses ? misses : accesses;
     end
   end
