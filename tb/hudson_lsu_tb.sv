@@ -19,9 +19,13 @@ module hudson_lsu_tb;
   localparam int STREAM_CYCLES = 2000;
   localparam int FILL_RESULT_BOUND = 300;
   localparam int OWED_GAP_CYCLES = 6;
+  localparam int OWED_WAIT_CYCLES = 60;
   localparam realtime PCLK_PERIOD = 10.0;
 
-  // a reset at the pin reaches the outputs through synchronizers, so outputs are judged from then on
+  // A reset at the pin reaches the outputs through synchronizers, so outputs are judged from the edge where it
+  // takes effect. At power-up they are judged a few cycles later, since a four-state simulator may count the
+  // clock's first step from X to 0 as an edge.
+  localparam int CORE_RESET_EDGE = 4;
   localparam int CORE_RESET_GRACE = 8;
   localparam int APB_RESET_GRACE = 4;
 
@@ -122,6 +126,7 @@ module hudson_lsu_tb;
     logic [1:0]   way;
     logic         early;
     logic [511:0] data;
+    logic [41:0]  request;
   } fill_t;
 
   typedef enum int {CORE_RUN, CORE_GRACE, CORE_HELD, CORE_SWEEP} core_state_t;
@@ -137,6 +142,7 @@ module hudson_lsu_tb;
   core_state_t core_state;
   logic initial_reset;
   int low_cycles;
+  int both_low_cycles;
   int since_release;
   int fill_ready_wait;
   longint first_ready_edge;
@@ -166,9 +172,11 @@ module hudson_lsu_tb;
   logic [54:0] miss_saved;
   longint misses_seen;
   longint misses_since_reset;
+  longint last_miss_edge;
   logic miss_previous;
   logic miss_taken_previous;
   line_t owed_lines [$];
+  logic [41:0] owed_owners [$];
   logic owed_finishing;
   logic [41:0] owed_request;
   longint owed_done_edge;
@@ -231,6 +239,7 @@ module hudson_lsu_tb;
     core_state = CORE_GRACE;
     initial_reset = 1'b1;
     low_cycles = 0;
+    both_low_cycles = 0;
     since_release = 0;
     fill_ready_wait = 0;
     first_ready_edge = 0;
@@ -256,9 +265,11 @@ module hudson_lsu_tb;
     miss_waiting = 1'b0;
     misses_seen = 0;
     misses_since_reset = 0;
+    last_miss_edge = -1;
     miss_previous = 1'b0;
     miss_taken_previous = 1'b0;
     owed_lines.delete();
+    owed_owners.delete();
     owed_finishing = 1'b0;
     owed_request = '0;
     owed_done_edge = -1;
@@ -341,16 +352,28 @@ module hudson_lsu_tb;
   endfunction
 
   // core reset
+  // The handler still owes the fills of requests taken before the reset, and sends each with the data it
+  // read when it took the request, since its memory may change before the block accepts them.
   function automatic void discard_core_state();
     board.core_reset();
     clear_shadow();
-    fill_queue.delete();
+    if (fill_presenting) begin
+      fill_queue.push_front(fill_current);
+      if (fills_allowed >= 0) begin
+        fills_allowed++;
+      end
+    end
+    foreach (fill_queue[k]) begin
+      fill_queue[k].early = 1'b1;
+    end
+    if (trace) begin
+      $display("%0d core reset, %0d fills owed", cycle, owed_lines.size());
+    end
     fill_presenting = 1'b0;
     fill_outstanding = 1'b0;
     miss_waiting = 1'b0;
     evict_waiting = 1'b0;
     misses_since_reset = 0;
-    owed_lines.delete();
     owed_finishing = 1'b0;
     owed_done_edge = -1;
     for (int p = 0; p < PORTS; p++) begin
@@ -360,21 +383,38 @@ module hudson_lsu_tb;
     end
   endfunction
 
+  // a reset of both domains at once clears the block's record of owed fills, so the handler forgets them
+  function automatic void drop_owed_fills();
+    fill_queue.delete();
+    fill_presenting = 1'b0;
+    owed_lines.delete();
+    owed_owners.delete();
+  endfunction
+
+  // transfers up to and including the edge where the reset takes effect are genuine
   function automatic void track_core_reset();
+    if (!rst_n && !presetn) begin
+      both_low_cycles++;
+    end else begin
+      both_low_cycles = 0;
+    end
+
     if (!rst_n) begin
       low_cycles++;
       since_release = 0;
-      if (core_state != CORE_HELD && low_cycles < CORE_RESET_GRACE) begin
+      if (core_state != CORE_HELD && low_cycles < CORE_RESET_EDGE) begin
         core_state = CORE_GRACE;
       end else begin
         if (core_state != CORE_HELD) begin
           discard_core_state();
-          initial_reset = 1'b0;
           for (int p = 0; p < PORTS; p++) begin
             first_cycle_accepted[p] = 1'b0;
           end
         end
         core_state = CORE_HELD;
+      end
+      if (low_cycles >= CORE_RESET_GRACE) begin
+        initial_reset = 1'b0;
       end
     end else begin
       low_cycles = 0;
@@ -383,17 +423,22 @@ module hudson_lsu_tb;
       end
       if (core_state == CORE_HELD) begin
         core_state = CORE_SWEEP;
+        initial_reset = 1'b0;
       end
     end
 
-    if (core_state == CORE_HELD || core_state == CORE_SWEEP) begin
+    if (both_low_cycles == CORE_RESET_EDGE) begin
+      drop_owed_fills();
+    end
+
+    if ((core_state == CORE_HELD && !initial_reset) || core_state == CORE_SWEEP) begin
       if (ld_valid != 4'd0 || miss_valid || evict_valid) begin
         fail($sformatf("valid output in core reset or tag sweep: ld_valid %b miss_valid %b evict_valid %b",
                        ld_valid, miss_valid, evict_valid));
       end
     end
 
-    if (core_state == CORE_HELD) begin
+    if (core_state == CORE_HELD && !initial_reset) begin
       if (req_ready != 4'd0 || fill_ready) begin
         fail($sformatf("req_ready %b fill_ready %b while rst_n is low", req_ready, fill_ready));
       end
@@ -533,8 +578,8 @@ module hudson_lsu_tb;
       expected_lines.delete(miss_addr);
     end
     miss_trace.push_back({miss_port, miss_addr});
-    owed_lines.delete();
     owed_request = {miss_port, miss_addr};
+    last_miss_edge = cycle + 1;
     for (int n = 0; n < 2; n++) begin
       int k;
       k = reverse_lines ? 1 - n : n;
@@ -544,8 +589,9 @@ module hudson_lsu_tb;
           fail($sformatf("replay request for line %09h, present since cycle %0d, before the access at %0d",
                          line, present_since[line], access.accepted));
         end
-        fill_queue.push_back(make_fill(line, choose_way(line), early_read));
+        fill_queue.push_back(make_fill(line, choose_way(line), {miss_port, miss_addr}, early_read));
         owed_lines.push_back(line);
+        owed_owners.push_back({miss_port, miss_addr});
       end
     end
     if (fill_lateness > 0) begin
@@ -567,13 +613,14 @@ module hudson_lsu_tb;
     return 1'b0;
   endfunction
 
-  // an early fill carries the line as it was when its request was taken
-  function automatic fill_t make_fill(line_t line, logic [1:0] way, logic early = 1'b0);
+  // every fill keeps the line as it was when its request was taken, and an early fill sends that copy
+  function automatic fill_t make_fill(line_t line, logic [1:0] way, logic [41:0] request, logic early = 1'b0);
     fill_t fill;
     fill.line = line;
     fill.way = way;
     fill.early = early;
-    fill.data = early ? board.next_level.read_line(line) : '0;
+    fill.data = board.next_level.read_line(line);
+    fill.request = request;
     return fill;
   endfunction
 
@@ -604,7 +651,7 @@ module hudson_lsu_tb;
     end
     if (owed_lines.size() > 0) begin
       fail($sformatf("replay request port %0d addr %010h offered while %0d fills of the request port %0d addr %010h are owed",
-                     miss_port, miss_addr, owed_lines.size(), owed_request[41:40], owed_request[39:0]));
+                     miss_port, miss_addr, owed_lines.size(), owed_owners[0][41:40], owed_owners[0][39:0]));
     end else if (owed_finishing) begin
       fail($sformatf("replay request port %0d addr %010h offered at edge %0d, before the block finished the last fill of the request port %0d addr %010h, taken at edge %0d",
                      miss_port, miss_addr, cycle, owed_request[41:40], owed_request[39:0], fill_accept_edge));
@@ -713,9 +760,25 @@ module hudson_lsu_tb;
     end
   endfunction
 
+  // a fill answers its own request, or failing that the oldest that owes its line
+  function automatic int owed_index(line_t line, logic [41:0] request);
+    int found;
+    found = -1;
+    foreach (owed_lines[k]) begin
+      if (owed_lines[k] == line && owed_owners[k] == request) begin
+        return k;
+      end
+      if (owed_lines[k] == line && found < 0) begin
+        found = k;
+      end
+    end
+    return found;
+  endfunction
+
   function automatic void accept_fill();
     logic [6:0] set;
     int present;
+    int owed;
     set = set_of_line(fill_current.line);
     present = way_of(fill_current.line);
     if (present >= 0) begin
@@ -734,14 +797,13 @@ module hudson_lsu_tb;
       shadow_valid[set][fill_current.way] = 1'b1;
       fill_installed = 1'b1;
     end
-    foreach (owed_lines[k]) begin
-      if (owed_lines[k] == fill_current.line) begin
-        owed_lines.delete(k);
-        owed_finishing = (owed_lines.size() == 0);
-        if (owed_finishing) begin
-          owed_done_edge = cycle + 1;
-        end
-        break;
+    owed = owed_index(fill_current.line, fill_current.request);
+    if (owed >= 0) begin
+      owed_lines.delete(owed);
+      owed_owners.delete(owed);
+      owed_finishing = (owed_lines.size() == 0);
+      if (owed_finishing) begin
+        owed_done_edge = cycle + 1;
       end
     end
     fill_outstanding = 1'b1;
@@ -775,7 +837,8 @@ module hudson_lsu_tb;
       end
     end
     if (!fill_presenting && !fill_outstanding && fill_queue.size() > 0 && fills_allowed != 0
-        && core_state == CORE_RUN && !(evict_valid && evict_addr == fill_queue[0].line)) begin
+        && (core_state == CORE_RUN || (core_state == CORE_GRACE && !initial_reset))
+        && !(evict_valid && evict_addr == fill_queue[0].line)) begin
       if (fill_delay_left > 0) begin
         fill_delay_left--;
       end else begin
@@ -1624,6 +1687,399 @@ module hudson_lsu_tb;
     check_counters(longint'(accesses_before) + board.accepted - accepted_before,
                    longint'(misses_before) + misses_since_reset - misses_seen_before);
     final_check(1'b0);
+  endtask
+
+  // requests taken within a limit
+  task automatic wait_request(input longint count, input int limit, output logic taken);
+    int waited;
+    waited = 0;
+    while (misses_seen < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    taken = misses_seen >= count;
+  endtask
+
+  task automatic wait_miss_offered(input line_t line);
+    int waited;
+    waited = 0;
+    while (!miss_valid && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!miss_valid) begin
+      fail($sformatf("no replay request for line %09h before the core reset", line));
+    end
+  endtask
+
+  // core reset pulse
+  // A waiting request or a held fill let through at edge 3 of the reset is taken at edge 4, where the reset
+  // takes effect.
+  task automatic core_reset_pulse(input int hold, input logic take_at_edge, input logic fill_at_edge,
+                                  output longint effect_edge);
+    @(negedge clk);
+    #0.1 rst_n = 1'b0;
+    effect_edge = cycle + CORE_RESET_EDGE;
+    for (int k = 1; k <= hold; k++) begin
+      @(posedge clk);
+      if (k == CORE_RESET_EDGE - 1) begin
+        #0.1;
+        if (take_at_edge) begin
+          miss_ready_percent = 100;
+        end
+        if (fill_at_edge) begin
+          fills_allowed = 1;
+        end
+      end
+      @(negedge clk);
+    end
+    #0.1 rst_n = 1'b1;
+  endtask
+
+  // fill held through a core reset
+  task automatic owe_fill_through_reset(input line_t line, input int hold, input logic take_at_edge,
+                                        output fill_t held);
+    longint misses_before;
+    longint effect_edge;
+    logic taken;
+    fills_allowed = 0;
+    misses_before = misses_seen;
+    if (take_at_edge) begin
+      miss_ready_percent = 0;
+    end
+    issue(0, {line, 6'h00}, 2'd3, 1'b0);
+    if (take_at_edge) begin
+      wait_miss_offered(line);
+    end else begin
+      wait_request(misses_before + 1, 200, taken);
+      if (!taken) begin
+        fail($sformatf("no replay request for line %09h before the core reset", line));
+      end
+    end
+
+    core_reset_pulse(hold, take_at_edge, 1'b0, effect_edge);
+    if (misses_seen != misses_before + 1) begin
+      fail($sformatf("%0d requests for line %09h taken before the core reset took effect, expected 1",
+                     misses_seen - misses_before, line));
+    end else if (take_at_edge && last_miss_edge != effect_edge) begin
+      fail($sformatf("the request for line %09h was taken at edge %0d, meant for edge %0d where the reset takes effect",
+                     line, last_miss_edge, effect_edge));
+    end
+    if (fill_queue.size() != 1 || fill_queue[0].line != line || !line_owed(line)) begin
+      fail($sformatf("bench error: the handler holds %0d fills after the core reset, owing line %09h",
+                     fill_queue.size(), line));
+      return;
+    end
+    held = fill_queue.pop_front();
+    fills_allowed = -1;
+    wait_core_run();
+  endtask
+
+  // The owed fill carries the line as the handler read it before the reset. Unless the block waits for it, it
+  // is sent only after the line has been written and evicted, and must not hide the written bytes.
+  task automatic stale_fill_probe(input int round, input int hold, input logic take_at_edge);
+    line_t line;
+    line_t rival;
+    fill_t held;
+    logic taken;
+    logic held_sent;
+    longint misses_before;
+    line = {27'h3D0_0000 + 27'(round), 7'(20 + round)};
+    rival = {27'h3D1_0000 + 27'(round), 7'(20 + round)};
+    way_hint[line] = 0;
+    way_hint[rival] = 0;
+    early_read = 1'b1;
+    owe_fill_through_reset(line, hold, take_at_edge, held);
+
+    misses_before = misses_seen;
+    issue(1, {line, 6'h08}, 2'd3, 1'b0);
+    wait_request(misses_before + 1, OWED_WAIT_CYCLES, taken);
+    held_sent = !taken;
+    if (held_sent) begin
+      fill_queue.push_front(held);
+    end
+    drain();
+
+    issue(2, {line, 6'h10}, 2'd3, 1'b1, 64'h2a18_223a_c5fe_5b4f);
+    drain();
+    issue(3, {rival, 6'h00}, 2'd3, 1'b0);
+    drain();
+    if (!evicted_lines.exists(line)) begin
+      fail($sformatf("stale fill round %0d: line %09h, written after the core reset, was not evicted by the fill of line %09h",
+                     round, line, rival));
+    end
+    if (!held_sent) begin
+      fill_queue.push_back(held);
+      drain();
+    end
+
+    issue(0, {line, 6'h10}, 2'd3, 1'b0);
+    drain();
+    early_read = 1'b0;
+  endtask
+
+  // A fill owed from before a core reset and sent while a request made after the reset is outstanding must
+  // not be counted against that request, so the next request waits for that request's own fill.
+  task automatic counted_fill_probe(input int round, input int hold);
+    line_t line;
+    line_t first;
+    line_t second;
+    fill_t held;
+    logic taken;
+    longint misses_before;
+    longint fills_before;
+    line = {27'h3D2_0000 + 27'(round), 7'(40 + round)};
+    first = {27'h3D3_0000 + 27'(round), 7'(48 + round)};
+    second = {27'h3D4_0000 + 27'(round), 7'(56 + round)};
+    owe_fill_through_reset(line, hold, 1'b0, held);
+
+    fills_allowed = 0;
+    misses_before = misses_seen;
+    issue(1, {first, 6'h00}, 2'd3, 1'b0);
+    issue(2, {second, 6'h08}, 2'd3, 1'b0);
+    wait_request(misses_before + 1, OWED_WAIT_CYCLES, taken);
+    fill_queue.push_front(held);
+    if (taken) begin
+      fills_before = fills_accepted;
+      fills_allowed = 1;
+      wait_fills_accepted(fills_before + 1);
+      cycles(OWED_WAIT_CYCLES);
+    end
+    fills_allowed = -1;
+    drain();
+    if (way_of(line) < 0 || way_of(first) < 0 || way_of(second) < 0) begin
+      fail($sformatf("owed count round %0d: lines %09h %09h %09h should all be present", round, line, first,
+                     second));
+    end
+  endtask
+
+  // fill at the reset edge
+  // round 1 takes the request at that edge as well
+  task automatic edge_fill_probe(input int round);
+    line_t line;
+    longint misses_before;
+    longint effect_edge;
+    logic taken;
+    line = {27'h3D5_0000 + 27'(round), 7'(64 + round)};
+    misses_before = misses_seen;
+    if (round == 0) begin
+      fills_allowed = 0;
+      issue(0, {line, 6'h00}, 2'd3, 1'b0);
+      wait_request(misses_before + 1, 200, taken);
+      if (!taken) begin
+        fail($sformatf("no replay request for line %09h before the core reset", line));
+      end
+    end else begin
+      miss_ready_percent = 0;
+      issue(0, {line, 6'h00}, 2'd3, 1'b0);
+      wait_miss_offered(line);
+    end
+    core_reset_pulse(5 + round, round == 1, round == 0, effect_edge);
+    if (misses_seen != misses_before + 1 || fill_accept_edge != effect_edge || owed_lines.size() != 0) begin
+      fail($sformatf("edge fill round %0d: request for line %09h taken at edge %0d and its fill accepted at %0d, both meant for edge %0d where the reset takes effect or before",
+                     round, line, last_miss_edge, fill_accept_edge, effect_edge));
+    end else if (round == 1 && last_miss_edge != effect_edge) begin
+      fail($sformatf("edge fill round 1: request for line %09h taken at edge %0d, meant for %0d", line, last_miss_edge,
+                     effect_edge));
+    end
+    fills_allowed = -1;
+    wait_core_run();
+
+    misses_before = misses_seen;
+    issue(1, {line, 6'h08}, 2'd3, 1'b0);
+    wait_request(misses_before + 1, OWED_WAIT_CYCLES, taken);
+    if (!taken) begin
+      fail($sformatf("no replay request within %0d cycles of a miss, after a core reset at whose edge the last owed fill was accepted",
+                     OWED_WAIT_CYCLES));
+    end
+    drain();
+  endtask
+
+  // reset of both domains
+  task automatic both_reset_probe(input int round);
+    line_t line;
+    longint misses_before;
+    logic taken;
+    line = {27'h3D6_0000 + 27'(round), 7'(72 + round)};
+    fills_allowed = 0;
+    misses_before = misses_seen;
+    issue(0, {line, 6'h00}, 2'd3, 1'b0);
+    wait_request(misses_before + 1, 200, taken);
+    if (!taken) begin
+      fail($sformatf("no replay request for line %09h before the reset", line));
+    end
+    @(negedge clk);
+    #0.1 rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    #0.1 presetn = 1'b1;
+    @(negedge clk);
+    #0.1 rst_n = 1'b1;
+    if (fill_queue.size() != 0 || owed_lines.size() != 0) begin
+      fail($sformatf("bench error: the handler still owes %0d fills after a reset of both domains", owed_lines.size()));
+    end
+    fills_allowed = -1;
+    wait_core_run();
+
+    misses_before = misses_seen;
+    issue(1, {line, 6'h08}, 2'd3, 1'b0);
+    wait_request(misses_before + 1, OWED_WAIT_CYCLES, taken);
+    if (!taken) begin
+      fail($sformatf("no replay request within %0d cycles of a miss, after a reset of both domains dropped the owed fill",
+                     OWED_WAIT_CYCLES));
+    end
+    drain();
+  endtask
+
+  task automatic test_reset_stale_fill();
+    startup();
+    stale_fill_probe(0, 5, 1'b1);
+    for (int hold = 4; hold <= 9; hold++) begin
+      stale_fill_probe(hold - 3, hold, 1'b0);
+    end
+    stale_fill_probe(7, 9, 1'b1);
+    final_check();
+  endtask
+
+  // random traffic across a core reset
+  task automatic owed_random_round(input int round);
+    longint effect_edge;
+    int waited;
+    idle_junk = 1'b1;
+    shaking = 1'b1;
+    fork
+      shake_stalls();
+    join_none
+    random_traffic(400, 50, 5, 2, 7'(90 + 12 * round), 30);
+    waited = 0;
+    while (owed_lines.size() == 0 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (owed_lines.size() == 0) begin
+      fail($sformatf("owed random round %0d: no fill was owed", round));
+    end
+    fills_allowed = 0;
+    core_reset_pulse(4 + 5 * round, 1'b0, 1'b0, effect_edge);
+    shaking = 1'b0;
+    while (shakers != 0) begin
+      @(posedge clk);
+    end
+    fills_allowed = -1;
+    wait_core_run();
+    random_traffic(300, 50, 5, 2, 7'(90 + 12 * round), 30);
+    wait_ports_idle(100000);
+    drain();
+  endtask
+
+  task automatic test_reset_owed_count();
+    startup();
+    for (int round = 0; round < 4; round++) begin
+      counted_fill_probe(round, 4 + round * 5 / 3);
+    end
+    for (int round = 0; round < 2; round++) begin
+      edge_fill_probe(round);
+      both_reset_probe(round);
+    end
+    for (int round = 0; round < 2; round++) begin
+      owed_random_round(round);
+    end
+    idle_junk = 1'b0;
+    final_check();
+  endtask
+
+  // read held through an APB reset
+  task automatic apb_read_through_reset(input logic [11:0] address, input int low_cycles, input logic [31:0] expected,
+                                        input string what);
+    logic [31:0] data;
+    logic error;
+    int waited;
+    @(negedge pclk);
+    presetn = 1'b0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    apb_pwdata = 32'd0;
+    for (int k = 1; k <= low_cycles; k++) begin
+      #(PCLK_PERIOD / 2 - 1.0);
+      if (apb_pready) begin
+        fail($sformatf("APB read of %s: apb_pready in pclk cycle %0d of the APB reset", what, k));
+      end
+      @(negedge pclk);
+      apb_penable = 1'b1;
+    end
+    presetn = 1'b1;
+
+    waited = 0;
+    forever begin
+      #(PCLK_PERIOD / 2 - 1.0);
+      if (apb_pready) begin
+        break;
+      end
+      waited++;
+      if (waited > 20) begin
+        fail($sformatf("APB read of %s never completed after the APB reset", what));
+        break;
+      end
+      @(negedge pclk);
+    end
+    data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = 12'd0;
+    if (error) begin
+      fail($sformatf("APB read of %s held through an APB reset: pslverr", what));
+    end else if (data != expected) begin
+      fail($sformatf("APB read of %s held through an APB reset of %0d pclk cycles: %08h, expected %08h", what,
+                     low_cycles, data, expected));
+    end
+  endtask
+
+  task automatic status_after_apb_reset(input int gap);
+    logic [31:0] data;
+    logic error;
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (5) @(negedge pclk);
+    presetn = 1'b1;
+    repeat (gap) @(negedge pclk);
+    apb_transfer(1'b0, STATUS, 32'd0, data, error, 1'b1);
+    if (error || data != 32'h1) begin
+      fail($sformatf("STATUS read with its setup in pclk cycle %0d after an APB reset: %08h pslverr %b, expected 00000001",
+                     gap + 1, data, error));
+    end
+  endtask
+
+  // core state right after an APB reset
+  task automatic test_reset_apb_read();
+    line_t lines [PORTS];
+    startup();
+    for (int p = 0; p < PORTS; p++) begin
+      lines[p] = {27'h3E0_0000 + 27'(p), 7'(10 + p)};
+      load_line(lines[p], p, p);
+    end
+    drain();
+    for (int k = 0; k < 16; k++) begin
+      issue(k % PORTS, {lines[k % PORTS], 6'(8 + 8 * (k / PORTS))}, 2'd3, k % 3 == 0, random64());
+    end
+    drain();
+    if (board.accepted != 20 || misses_since_reset != PORTS) begin
+      fail($sformatf("bench error: %0d accesses and %0d replay requests, meant 20 and %0d", board.accepted,
+                     misses_since_reset, PORTS));
+    end
+
+    for (int low = 4; low <= 6; low++) begin
+      apb_read_through_reset(ACCESSES, low, 32'd20, "ACCESSES");
+      apb_read_through_reset(MISSES, low, 32'(PORTS), "MISSES");
+    end
+    for (int gap = 0; gap < 2; gap++) begin
+      status_after_apb_reset(gap);
+    end
+    check_counters(20, PORTS);
+    final_check();
   endtask
 
   task automatic test_apb();
@@ -3130,6 +3586,9 @@ module hudson_lsu_tb;
       "apb": test_apb();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
+      "reset_stale_fill": test_reset_stale_fill();
+      "reset_owed_count": test_reset_owed_count();
+      "reset_apb_read": test_reset_apb_read();
       "miss": test_miss();
       "fill_race": test_fill_race();
       "evict": test_evict();
