@@ -27,9 +27,13 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# The SRAM views are typical only: their delays and their setup and hold checks carry 10% (a data macro's
+# 50 ps setup is timed at 55 ps, as the specification's "Memories" budgets it).
 set sram_views [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_views
 set_timing_derate -late -cell_delay 1.10 $sram_views
+set_timing_derate -early -cell_check 1.10 $sram_views
+set_timing_derate -late -cell_check 1.10 $sram_views
 
 # top-level wire and the reading pin
 set_load 20 [all_outputs]

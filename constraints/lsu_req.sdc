@@ -26,6 +26,16 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
+# The release loop must keep 100 ps of setup for the ECO terms, so the layout times it at the period
+# less that: every path from the slot records, blocking and order registers to the slot, skid and lane
+# registers and the skids' clock gates. Sign-off times it at the full period.
+if {$mode eq "layout"} {
+  set loop_start [get_cells -filter "ref_name =~ *DF*" {u_slots.*}]
+  set loop_end [concat [get_cells -filter "ref_name =~ *DF*" {u_slots.* g_port* u_lanes.*}] \
+    [get_cells -filter "ref_name =~ ICG*" {u_slots.* g_port* u_lanes.*}]]
+  set_max_delay [expr {$clk_period - 100}] -from $loop_start -to $loop_end
+}
+
 # scan enable
 if {$mode eq "func"} {
   # functional capture: scan inputs and the clock gates' test pins are closed

@@ -107,6 +107,8 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 puts "flat_timing: read the constraints in mode $mode"
 
 # path groups by where a path starts and ends
@@ -265,6 +267,27 @@ foreach {check delay scene} {setup max slow hold min fast} {
   report_checks -path_delay $delay -scenes $scene -group_path_count 3 -digits 1 > ${reports}_${check}.rpt
 }
 
+# The release loop keeps 100 ps of setup for the ECO terms: from the slot records, blocking and order
+# registers to the slot, skid and lane registers and the skids' clock gates.
+set loop_margin [setting LOOP_MARGIN_PS 100]
+if {$mode eq "func" && [lsearch -exact $partitions u_req] >= 0} {
+  set loop_start [get_cells -quiet -filter "ref_name =~ *DF*" {u_req/u_slots.*}]
+  set loop_end [concat [get_cells -quiet -filter "ref_name =~ *DF*" {u_req/u_slots.* u_req/g_port* u_req/u_lanes.*}] \
+    [get_cells -quiet -filter "ref_name =~ ICG*" {u_req/u_slots.* u_req/g_port* u_req/u_lanes.*}]]
+  if {[llength $loop_start] == 0 || [llength $loop_end] == 0} {
+    stop "no release loop registers in u_req"
+  }
+  set loop [worst_path max slow -from $loop_start -to $loop_end]
+  if {$loop eq ""} {
+    stop "no release loop path at the slow corner"
+  }
+  figure release_loop_slow_worst_ps [describe $loop]
+  figure release_loop_registers "[llength $loop_start] to [llength $loop_end]"
+  set loop_slack [slack_of $loop]
+  report_checks -path_delay max -scenes slow -from $loop_start -to $loop_end -group_path_count 3 -digits 1 \
+    > ${reports}_loop.rpt
+}
+
 set summary [open $out w]
 puts $summary [join $lines \n]
 close $summary
@@ -276,6 +299,9 @@ foreach check {setup hold} {
   if {$worst_slack($check) < 0} {
     lappend misses [format "%s by %.1f ps" $check [expr {-$worst_slack($check)}]]
   }
+}
+if {[info exists loop_slack] && $loop_slack < $loop_margin} {
+  lappend misses [format "the release loop's %d ps by %.1f ps" $loop_margin [expr {$loop_margin - $loop_slack}]]
 }
 if {[llength $misses] > 0} {
   stop "mode $mode misses [join $misses {, }]"
