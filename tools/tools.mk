@@ -12,6 +12,8 @@ ECO_SHARED ?= tools/hooks/eco_slew.tcl
 ECO_FIX_SLEW ?= tools/hooks/eco_fix_slew.tcl
 # setup repair after the top's clock tree
 CTS_REPAIR_TOP ?= tools/hooks/cts_repair_top.tcl
+# driver sizing on the global routes, for a level that asks for sizes alone
+ROUTE_REPAIR ?= tools/hooks/route_repair.tcl
 
 LEVELS := lsu_bank lsu_req hudson_lsu
 SYNTH_RTL ?= rtl/lsu_pkg.sv $(filter-out rtl/lsu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
