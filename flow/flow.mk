@@ -149,9 +149,9 @@ cts-$(1): place-$(1)
 
 route-$(1): cts-$(1)
 	@LSU_MODE=layout THREADS=$(FLOW_THREADS_$(1)) OUTLINE=$(OUTLINE_$(1)) LEVEL=$(1) OUT=$$(FLOW_OUT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$$(PLATFORM_DIR) \
-	  SDC="$$(SDC_$(1))" \
+	  SDC="$$(SDC_$(1))" ROUTE_REPAIR=$$(ROUTE_REPAIR) \
 	  $$(STAGE) $$(FLOW_OUT)/$(1)/route.sha256 \
-	  "$$(FLOW_OUT)/$(1)/cts.odb $$(SDC_$(1)) flow/read_corners.tcl $$(OUTLINE_FILES_$(1)) flow/route.tcl flow/$(1).tcl" \
+	  "$$(FLOW_OUT)/$(1)/cts.odb $$(SDC_$(1)) flow/read_corners.tcl $$(OUTLINE_FILES_$(1)) flow/route.tcl flow/$(1).tcl $$(ROUTE_REPAIR)" \
 	  "$$(FLOW_OUT)/$(1)/route.odb" \
 	  $$(PNR_RUN) flow/route.tcl
 

@@ -32,8 +32,8 @@ set bank_width 134.784
 set bank_height 60.48
 
 # lsu_req
-# Synthesis: 34,659 cells. Scan flops, taps, port buffers and placement bring that to
-# 6,527 um2, which at 52% needs 12,550 um2. The strip spans both upper banks (280.4 um), so
-# its core is 45.4 um high.
+# The strip spans both upper banks (280.4 um). Its height is set by the horizontal tracks across the
+# middle of the strip, which every bus bit crosses, not by its area: the core is 51.84 um high (an
+# outline of 54.0 um on the 2.16 um grid), where 45.36 um would hold the cells at 52%.
 set req_height 54.00
 

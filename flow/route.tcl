@@ -42,8 +42,13 @@ if {![info exists route_repair]} {
 }
 if {$route_repair eq "sizes"} {
 # Drivers sized again for the routed wires, with no new buffers, where buffers would land in the
-# crowded rows.
-repair_timing -setup -skip_buffering -setup_margin $route_setup_margin
+# crowded rows. The repair command comes from the tool settings (ROUTE_REPAIR), since how many cells
+# a repair changes depends on the tool.
+if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) ne ""} {
+  source $::env(ROUTE_REPAIR)
+} else {
+  repair_timing -setup -skip_buffering -setup_margin $route_setup_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
