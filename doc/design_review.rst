@@ -105,7 +105,8 @@ in the Hudson-LSU specification, section "Protocol models".
      - moderate
      - The budget is taken from the Liberty figures, and the release loop closes with at least 100 ps of
        slack kept for the ECO terms.
-     - sign-off ``slack`` on the routed release loop, and the ECO revision's sign-off
+     - flat timing's release-loop figure ``release_loop_slow_worst_ps``, which fails under 100 ps, the loop
+       constraint of ``lsu_req``'s layout mode, and the ECO revision's sign-off
    * - R13
      - Sign-off allows 1.5 times ``cells``, and ``cells`` is locked at twice the plan, so three times the
        plan passes.
@@ -186,7 +187,7 @@ testbench rather than by a second review.
      - Two loads miss on one line and queue two requests. One fill completes both, and the second request
        stays queued, one more with each such round.
      - serious
-     - A held entry becomes eligible only after its own replay request has left the queue, and the queue
+     - A held entry becomes eligible only after its own replay request has left the FIFO, and the FIFO
        has one entry per lane entry.
      - the message model, the misses behind a held miss port with unasked fills in ``+test=miss``
    * - C9

@@ -110,8 +110,8 @@ Ports
    * - ``miss_lines``
      - out
      - 2
-     - bit 0 is set when line ``miss_addr[39:6]`` is missing, bit 1 when the next line
-       (``miss_addr[39:6] + 1``, 34-bit wrap) is missing
+     - bit 0 is set when line ``miss_addr[39:6]``, and bit 1 when the next line (``miss_addr[39:6] + 1``,
+       34-bit wrap), was missing when the access was looked up
    * - ``fill_valid``
      - in
      - 1
@@ -237,19 +237,23 @@ Miss port
 ^^^^^^^^^
 
 Each access that misses gives one replay request. An access that misses again when it is replayed gives
-another. Requests leave in the order the misses are found, which is the order the accesses were released.
-Among loads alone, or stores alone, that is age order, but a load released ahead of an older store, since
-loads go first, can send its request first.
+another. Requests leave in the order the misses are found, which is release order, and port order among
+accesses released together. That need not be age order, even among loads alone.
 
 ``miss_valid`` stays 1 with its payload unchanged until the request is taken. The miss handler may hold
 ``miss_ready`` at 0 for any time. The block then keeps working, and the accesses that missed wait.
 
 One request is outstanding at a time. After a request naming ``k`` lines is taken, ``miss_valid`` rises again
 only when ``k`` fills have been accepted and the block has finished them, which is at least six cycles after the
-last of those fills is accepted. A request is also held back while the evict buffer holds one of its lines,
-that is while ``evict_valid`` is 1 and ``evict_addr`` equals ``miss_addr[39:6]`` or ``miss_addr[39:6] + 1``,
-and is offered after that eviction has been taken. Requests waiting behind it stay in the block, in the order
-their misses were found.
+last of those fills is accepted. A core reset alone does not end the outstanding request, whose fills are
+still owed (see "Core reset alone"). A request is also held back while the evict buffer holds one of its
+lines, that is while ``evict_valid`` is 1 and ``evict_addr`` equals ``miss_addr[39:6]`` or
+``miss_addr[39:6] + 1``, and is offered after that eviction has been taken. Requests waiting behind it stay in
+the block, in the order their misses were found.
+
+A request can still be offered after its access has completed. When a fill for an earlier request brings the
+lines of an access whose request already waits in the register stages in front of the miss port, the access is
+replayed and completes. The handler answers that request as any other.
 
 These rules let the handler read a line from its memory as soon as it takes the request, because only the
 fills that are owed can change the cache until they arrive, and the two lines of one request lie in
@@ -268,8 +272,8 @@ core is out of reset. The handler may raise, change or drop a fill before it is 
 The miss handler must:
 
 #. take every replay request
-#. answer every replay request with one fill of each line named in ``miss_lines``, in either order when it
-   names two, and send no other fill
+#. answer every replay request, including one taken before a core reset alone, with one fill of each line
+   named in ``miss_lines``, in either order when it names two, and send no other fill
 #. choose the way in ``fill_way`` (any of 0 to 3)
 #. present in a fill data that includes every eviction of that line accepted before the request was taken
 #. take every eviction without waiting for a fill to be accepted
@@ -326,7 +330,8 @@ Where requests meet
    * - any miss in the block
      - No further access is released until every held access has been replayed and completed. Held accesses
        are replayed one at a time in the order their misses or cancels were found. Accepting continues
-       until the skids and slots are full.
+       until the skids are full. Heads enter the slots by acceptance group, every port of a group at once,
+       so a port can stop accepting while one of its own slots is free.
    * - fill to a set or line with accesses in flight
      - Cannot happen. Releases stop until every released access has returned its outcome, the fill is written,
        and the held accesses are then replayed in order. The next fill is taken once the first held access
@@ -346,13 +351,16 @@ Where requests meet
      - Every port stops releasing from the first held access on (see "any miss in the block"), so the fill is
        taken once the accesses already released have returned their outcomes.
    * - APB counter read during a core reset
-     - Completes without wait states, with 0.
+     - Completes after one wait state, with 0.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` must each stay low for at least four cycles of their own clock, with that clock
 running. Each takes effect a few edges after the pin changes, because it passes a two-flop synchronizer.
+At power-up both must be low together for at least four cycles of each clock. Such a reset of both domains
+also clears the block's count of the fills it is owed, so the miss handler must be reset with it and must
+answer no request taken before it.
 
 Core reset alone
 ^^^^^^^^^^^^^^^^
@@ -364,14 +372,16 @@ to and including that edge the block works normally, and every transfer it makes
 * the cache contents are discarded, written bytes included, so the memory seen afterwards is the miss
   handler's, with every eviction it accepted before the reset took effect
 * ``req_ready``, ``fill_ready``, ``ld_valid``, ``miss_valid`` and ``evict_valid`` are 0, so no port transfers
-* the APB port keeps working: STATUS shows CORE_RESET, counter reads complete at once with 0, CTRL can be
-  written
+* the APB port keeps working: STATUS shows CORE_RESET, counter reads complete after one wait state with 0,
+  CTRL can be written
 
 After ``rst_n`` rises, the tag sweep takes 128 cycles. ``req_ready`` and ``fill_ready`` rise about
 133 cycles after the first ``clk`` edge that samples ``rst_n`` high, and never later than 140. In that first
 cycle a request or a fill is accepted as at any other time. The cache is empty, so the first access to every
-line misses. Replay requests sent before the reset may still be answered, and those fills are taken as
-ordinary fills. The core takes the current value of CTRL as it leaves reset, and the counters start from 0.
+line misses. Replay requests taken before the reset are still answered (handler rule 2), and those fills are
+taken as ordinary fills. No replay request is offered until every fill owed for them has been accepted. The
+fills owed include those of a request taken at the edge where the reset takes effect, less any fill accepted
+at that edge. The core takes the current value of CTRL as it leaves reset, and the counters start from 0.
 
 APB reset alone
 ^^^^^^^^^^^^^^^
@@ -411,7 +421,8 @@ Every output is defined in every cycle, so each can be checked in every cycle.
 APB registers
 -------------
 
-The register block follows APB3 with wait states. Register words are selected by ``apb_paddr[11:2]``.
+The register block follows APB3. It decodes the access phase and registers ``apb_pready`` at its end, so every
+transfer takes at least one wait state. Register words are selected by ``apb_paddr[11:2]``.
 
 .. list-table::
    :header-rows: 1
@@ -451,14 +462,14 @@ The register block follows APB3 with wait states. Register words are selected by
    * - transfer
      - completion
    * - write to any register, read of CTRL or STATUS
-     - in the first access cycle, with no wait states
+     - in the second access cycle, after one wait state
    * - read of ACCESSES or MISSES
      - after wait states while the value crosses from ``clk``, at most eight ``pclk`` cycles with ``clk``
        running, with the counter's value at some cycle during the transfer
    * - read of ACCESSES or MISSES during a core reset
-     - in the first access cycle, with 0
+     - in the second access cycle, with 0
    * - any transfer to an offset above 0x00C
-     - in the first access cycle with ``apb_pslverr`` 1, a write having no effect and a read returning 0
+     - in the second access cycle with ``apb_pslverr`` 1, a write having no effect and a read returning 0
    * - write to STATUS, ACCESSES or MISSES
      - completes without error and is ignored
    * - any transfer during an APB reset

@@ -21,7 +21,7 @@ each signed off on its own.
    * - ``hudson_lsu``
      - top
      - result combine, fill register and per-bank fill stages, evict buffer, miss register stage, reset
-       synchronizer
+       synchronizers
      - 10,000
    * - ``lsu_req``
      - ``u_req``
@@ -269,7 +269,11 @@ Release loop
 ^^^^^^^^^^^^
 
 The release loop is the single-cycle loop of the design. Its inputs are registers, and it must close with at
-least 100 ps of slack, kept for the ECO terms.
+least 100 ps of slack, kept for the ECO terms. The ``layout`` mode of ``lsu_req``'s constraints holds that
+margin with a maximum delay of the period less 100 ps from the slot registers (``u_slots``) to the slot, skid
+and lane registers and their clock gates. Flat timing across the hierarchy (``make flat-timing-func``)
+reports the loop's worst slack at SS as ``release_loop_slow_worst_ps`` and fails under 100 ps. Sign-off
+times the loop at the full period.
 
 #. A slot is ready when it is valid, no ``blocking`` bit is set in its row, and releasing is not stopped
    (freeze or fill, below). A port whose lane entry at its write pointer is not free releases nothing.
@@ -341,8 +345,8 @@ Top level
 The top ORs the four banks' results into the ``ld`` registers at edge 7, each bank's data and id masked by
 that bank's own ``res_valid``. The mask stays local to each bank's wires, so no valid formed across the banks
 fans out to the data. The top also holds the fill register, one fill stage per bank, the evict buffer, a
-two-entry register stage between ``lsu_req``'s replay requests and the miss port, and the core reset
-synchronizer. Every output of the top comes from a register.
+two-entry register stage between ``lsu_req``'s replay requests and the miss port, and the synchronizers of
+both reset pins into ``clk``. Every output of the top comes from a register.
 
 Ordering rules
 --------------
@@ -429,30 +433,36 @@ Misses and replay requests
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Replay requests wait in a FIFO of 32 entries, one for each lane entry, in the order the misses are found. That
-is the order of the outcomes and so the release order, which is age order within one kind. A younger load
-released ahead of an older store, because loads go first, sends its request first.
+is release order, and port order among accesses released together, since the misses of one cycle enter the
+FIFO in port order. It need not be age order, even among loads alone, because a load that waits for a bank
+conflict, or behind an older access of its own port, is released after younger loads.
 
-A miss waits a cycle in a register after its outcome is combined, then is written into the FIFO. The FIFO
-head is taken into a pick register, its lane entry is read through the shared entry read port in the next cycle, and the request
-is copied into the miss port registers (``mreq_*``). A replay read has the read port first. A request is
-copied only into an empty miss port register, so at most one leaves ``lsu_req`` every two cycles, and
-``mreq_ready`` reaches nothing but that register's clock gate. A two-entry register stage in the top drives
-the miss port. Each request names the access (address, size, kind, id, port) and its missing lines. The miss
-handler must answer every replay request with a fill of each missing line.
+A miss waits a cycle in a register after its outcome is combined, then is written into the FIFO. The FIFO head
+is taken into a pick register, its lane entry is read through the shared entry read port in the next cycle,
+and the request is copied into the miss port registers (``mreq_*``). A replay read has the read port first. A
+request is copied only into an empty miss port register, so at most one leaves ``lsu_req`` every two cycles,
+and ``mreq_ready`` reaches nothing but that register's clock gate. A two-entry register stage in the top
+drives the miss port. Each request names the access (address, size, kind, id, port) and its missing lines. The
+miss handler must answer every replay request with a fill of each missing line.
 
-The top's stage offers one request at a time. When the handler takes a request it loads a two-bit count of
-the lines owed, which each ``fill_done`` lowers by one, and the next request is offered only at zero. It is
-also held while the evict buffer is valid and its line equals the request's first line or the one after.
-``fill_done`` rises after the fill's victim has been loaded into the evict buffer, so the comparison always
-sees the eviction of the fill before. A request's two lines lie in neighbouring sets, so neither of its fills
-can replace the other line. The offered request is copied into a port register, so ``miss_*`` stay 0 while
-``miss_valid`` is 0.
+The top's stage offers one request at a time. When the handler takes a request, the stage loads a two-bit
+count of the fills owed, one for each line the request names, and each accepted fill lowers it by one. The
+next request is offered only when the count is 0, no accepted fill is in progress (from its acceptance until
+every bank has reported its victim) and ``fill_done`` is low. The count is kept through a core reset alone
+(see "Core reset"). A request is also held while the evict buffer is valid and its line equals the request's
+first line or the one after. ``fill_done`` rises after the fill's victim has been loaded into the evict
+buffer, so the comparison always sees the eviction of the fill before. A request's two lines lie in
+neighbouring sets, so neither of its fills can replace the other line. The offered request is copied into a
+port register, so ``miss_*`` stay 0 while ``miss_valid`` is 0.
 
-When a fill of line ``F`` is done, every held entry whose replay request has left the FIFO clears
-missing-line bit 0 if its first line is ``F`` and bit 1 if its next line is ``F``. An entry whose request is
-still queued keeps its lines, so it becomes eligible only after its own request has left, and its lane entry
-is not reused while the FIFO still points at it. Its lines are cleared by a fill of the line that arrives
-after the request has left, which the miss handler always sends.
+When a fill of line ``F`` is done, every held entry whose replay request has been copied into the miss port
+registers clears missing-line bit 0 if its first line is ``F`` and bit 1 if its next line is ``F``. An entry
+whose request is still in the FIFO or the pick register keeps its lines, so it becomes eligible only after its
+own request has left, and its lane entry is not reused while the FIFO still points at it. Its lines are
+cleared by a fill of the line that arrives after the request has left, which the miss handler always sends.
+The fill that clears them can answer an earlier request while the entry's own request still waits in the miss
+port registers or the top's stage. The access is then replayed and completes, and its request is still offered
+and answered as any other.
 
 Fills and evictions
 -------------------
@@ -496,22 +506,32 @@ Core reset
 ^^^^^^^^^^
 
 ``rst_n`` resets the core domain alone: cache contents, dirty lines, slots, lanes, held and replay requests,
-and the fill and evict buffers are discarded. The pin passes a two-flop synchronizer and one register for
-each partition and strip, so the core reset reaches the core's flops at the third ``clk`` edge after
-``rst_n`` falls and clears them at the fourth. From then on ``req_ready``, ``fill_ready``, ``ld_valid``,
-``miss_valid`` and ``evict_valid`` are 0. After ``rst_n`` rises, each bank writes every set of both tag macros
-invalid (128 cycles) before ``bank_ready`` rises, and ``req_ready`` and ``fill_ready`` stay 0 until every bank
-is ready, about 133 cycles after ``rst_n`` rises. The data macros are not cleared, because a way's data is
-used for a result or an eviction only when its tag is valid. The APB side stays usable: STATUS shows the
-core reset and counter reads complete at once with 0. CTRL is a level crossing, so the core takes its value
+and the fill and evict buffers are discarded. The pin passes a two-flop synchronizer and one register for each
+partition and strip, so the core reset reaches the core's flops at the third ``clk`` edge after ``rst_n``
+falls and clears them at the fourth. From then on ``req_ready``, ``fill_ready``, ``ld_valid``, ``miss_valid``
+and ``evict_valid`` are 0. After ``rst_n`` rises, each bank writes every set of both tag macros invalid (128
+cycles) before ``bank_ready`` rises, and ``req_ready`` and ``fill_ready`` stay 0 until every bank is ready,
+about 133 cycles after ``rst_n`` rises. The data macros are not cleared, because a way's data is used for a
+result or an eviction only when its tag is valid. The APB side stays usable: STATUS shows the core reset and
+counter reads complete after one wait state with 0. CTRL is a level crossing, so the core takes its value
 again when it leaves reset.
+
+The top's count of the fills owed by the miss handler is kept, because the handler answers the requests it
+took before the reset, and those fills must come before the next request. A request taken, or a fill accepted,
+at the edge where the reset takes effect is counted. The count is cleared only by a reset of both domains at
+once, while the top's synchronized copies of ``rst_n`` and ``presetn`` are both low. Power-up applies both
+resets together.
 
 APB reset
 ^^^^^^^^^
 
-``presetn`` resets the APB domain alone. CTRL takes its reset value and the core sees it within a few
-``clk`` cycles. The core keeps working. ``apb_pready`` is 0 during the APB reset, so no transfer completes.
-The APB reset also reaches the ``clk`` side of the counter handshake, which drops a read in progress.
+``presetn`` resets the APB domain alone. CTRL takes its reset value and the core sees it within a few ``clk``
+cycles. The core keeps working. ``apb_pready`` is 0 during the APB reset, so no transfer completes. The
+synchronizers of the core reset and of READY into ``pclk`` have no reset, so they follow the core through an
+APB reset, and STATUS and counter reads are right from the first transfer after it. The APB reset also reaches
+the ``clk`` side of the counter handshake, which drops a read in progress. A core reset does not reach that
+side, and the snapshot register has no reset. It is loaded once for each request and held until the request
+falls, so a core reset never changes it while ``pclk`` may capture it.
 
 Memories
 --------
@@ -543,11 +563,12 @@ Every macro, clock gate and synchronizer is reached through a wrapper (``lsu_dat
 ships no simulation models with these ports, so the project keeps its own. A read and a write of one data
 macro address at one edge read the old word. The tag macro holds its output during a write.
 
-The macros' Liberty is a typical view (0.7 V, 25 C) only. Timing that rests on it is an estimate and carries
-a 10% derate. A data macro read is 218 ps in that view and is budgeted at 240 ps, its setup at 55 ps. For the
-power grid each SRAM is taken at 1.5 mW. Sign-off adds that figure to each instance, so the views used for
-power are derived by a committed script with the kit's placeholder clock-pin energies removed, and 1.5 mW is
-then the whole of each SRAM's power.
+The macros' Liberty is a typical view (0.7 V, 25 C) only. Timing that rests on it is an estimate, so the
+macros' delays and their setup and hold checks carry a 10% derate. A data macro read is 218 ps in that view
+and is budgeted at 240 ps, and its 50 ps setup and hold are timed at 55 ps. For the power grid each SRAM is
+taken at 1.5 mW. Sign-off adds that figure to each instance, so the views used for power are derived by a
+committed script with the kit's placeholder clock-pin energies removed, and 1.5 mW is then the whole of each
+SRAM's power.
 
 Clocking and test
 -----------------
@@ -591,22 +612,26 @@ and the clock must run while the reset is low.
      - path
    * - ``rst_n`` into ``clk``
      - top
-     - ``lsu_sync``, then one register for each partition
+     - ``lsu_sync``, then one register for each partition and strip
+   * - ``presetn`` into ``clk``
+     - top
+     - ``lsu_sync`` (``u_apb_sync``), read only to clear the count of owed fills in a reset of both domains at
+       once
    * - ``presetn`` into ``pclk``
      - ``lsu_req``
      - ``lsu_sync`` (the pin reaches ``lsu_req`` unsynchronized)
    * - core reset into ``pclk``
      - ``lsu_req``
-     - ``lsu_sync``, for STATUS and for counter reads during a core reset
+     - ``lsu_sync`` without reset, for STATUS and for counter reads during a core reset
    * - APB reset into ``clk``
      - ``lsu_req``
-     - ``lsu_sync``, which clears the ``clk`` side of the counter handshake
+     - ``lsu_sync`` without reset, which resets the ``clk`` side of the counter handshake
    * - CTRL into ``clk``, STATUS into ``pclk``
      - ``lsu_req``
-     - ``lsu_sync`` on each bit (levels)
+     - ``lsu_sync`` on each bit (levels), READY's without reset
    * - ACCESSES and MISSES into ``pclk``
      - ``lsu_req``
-     - four-phase request and acknowledge, value from a holding register
+     - four-phase request and acknowledge, value from a snapshot register
 
 Clock gates
 ^^^^^^^^^^^
@@ -1117,7 +1142,7 @@ specification.
      - Ports 0 and 1 load 0x2000 and 0x2008 together, both miss and queue two requests. The handler takes
        one, its fill completes both, and the second request stays queued. Each such round adds one request
        to the queue, with no bound.
-     - A held entry becomes eligible only after its own replay request has left the queue. The queue needs
+     - A held entry becomes eligible only after its own replay request has left the FIFO. The FIFO needs
        one entry per lane entry (32).
    * - M3
      - A handler that reads memory for line B before it takes B's eviction returns B without the store that
@@ -1173,7 +1198,10 @@ The pipeline model is cut down to run in about two minutes. It leaves out:
 * the ECO revision
 
 The message model has no cycle timing, takes a fill as one step, and treats the top's miss register stage as
-part of the queue.
+part of the queue. It therefore does not cover a request whose access a fill for an earlier request has
+already completed (see "Misses and replay requests"). No data goes wrong there, because one request is
+outstanding at a time, so that request's fill finds the line present and changes nothing, or brings it with
+every eviction taken before the request.
 
 The pipeline model has shorter replay and fill sequences than the RTL. It takes three cycles from the choice
 of the held head to its release and drives the replay on the bus a cycle before the release, and it clears
