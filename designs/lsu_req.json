@@ -70,9 +70,6 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_stale_fill",
-      "+test=reset_owed_count",
-      "+test=reset_apb_read",
       "+test=miss",
       "+test=fill_race",
       "+test=evict",

@@ -2056,7 +2056,12 @@ module hudson_lsu_tb;
   // core state right after an APB reset
   task automatic test_reset_apb_read();
     line_t lines [PORTS];
+    longint effect_edge;
     startup();
+
+    // counters and cache from 0, also after other traffic
+    core_reset_pulse(6, 1'b0, 1'b0, effect_edge);
+    wait_core_run();
     for (int p = 0; p < PORTS; p++) begin
       lines[p] = {27'h3E0_0000 + 27'(p), 7'(10 + p)};
       load_line(lines[p], p, p);
@@ -3584,8 +3589,15 @@ module hudson_lsu_tb;
     case (test_name)
       "workload": test_workload();
       "apb": test_apb();
-      "reset_core": test_reset_core();
-      "reset_apb": test_reset_apb();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_stale_fill();
+        test_reset_owed_count();
+      end
+      "reset_apb": begin
+        test_reset_apb();
+        test_reset_apb_read();
+      end
       "reset_stale_fill": test_reset_stale_fill();
       "reset_owed_count": test_reset_owed_count();
       "reset_apb_read": test_reset_apb_read();
