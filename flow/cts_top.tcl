@@ -50,6 +50,29 @@ proc net_driver {net} {
   }
   error "cts_top: net [$net getName] has no driver"
 }
+proc mean_gap {insts inside} {
+  set gaps [lmap inst $insts latency $inside {
+    expr {$::top_mean - [slow_arrival [get_pins $inst/clk]] - $latency}}]
+  return [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
+}
+# the delay buffer's loads back on its input net
+proc take_back {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set arrivals {}
@@ -58,7 +81,7 @@ foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
     lappend arrivals [slow_arrival $pin]
   }
 }
-set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set ::top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
 # the partitions' pins by the leaf buffer that drives them
 set leaves [dict create]
@@ -96,22 +119,22 @@ foreach leaf [lsort [dict keys $leaves]] {
     set beside $leaf_inst
   }
   set location [lmap value [$beside getLocation] {expr {double($value) / $dbu}}]
-  set step 0
+  set first_load [expr {$loads == [llength $insts] ? $leaf_input : [[$block findInst [lindex $insts 0]] findITerm clk]}]
+  set gap [mean_gap $insts $inside]
   set count 0
-  while {1} {
-    set gaps [lmap inst $insts latency $inside {
-      expr {$top_mean - [slow_arrival [get_pins $inst/clk]] - $latency}}]
-    set gap [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
-    if {$count > 0} {
-      set step [expr {$was - $gap}]
-    }
-    if {$count >= $delay_limit || $gap <= $step / 2.0 || ($count > 0 && $step <= 0)} {
-      break
-    }
+  while {$count < $delay_limit && $gap > 0} {
     insert_buffer -buffer_cell $delay_cell -load_pins $delay_loads -location $location \
       -buffer_name clk_delay_$leaf -net_name clk_delay_$leaf
     estimate_parasitics -placement
-    set was $gap
+    set closer [mean_gap $insts $inside]
+    # A buffer that leaves the flops further from the top's registers than they were is taken back, so
+    # the gap ends within half a buffer.
+    if {abs($closer) >= abs($gap)} {
+      take_back [[net_driver [$first_load getNet]] getInst]
+      estimate_parasitics -placement
+      break
+    }
+    set gap $closer
     incr count
   }
   puts [format "cts_top: %s (%s) behind %d buffers, flops' mean %.1f ps from the top's registers at SS" \
