@@ -214,11 +214,15 @@ the fill register (``fill_data[197]``).
    * - static IR drop
      - 0.25%
      - 0.15% (VDD), 0.13% (VSS)
-     - 2.05% (VDD), 2.18% (VSS), on the bump sources
+     - 2.05% (VDD), 2.18% (VSS), on the bump sources, without the request partition
    * - power at the workload
      - 20.16 mW
      - 6.86 mW
-     - 85.6 mW for the whole design (92.4 mW in run 18)
+     - 85.6 mW, without the request partition (92.4 mW in run 18)
+
+Sign-off counts a hardened copy in the top's power and drop only with that copy's own passing run on the
+same GDS, and the request partition had none on its GDS of this run, so the top's figures above leave it out
+(the four banks at 20.16 mW and the request partition at 6.86 mW already make 87.5 mW).
 
 The four constraint checks of the request partition share one audit, which walks its 5,100 ports one at a
 time. In the first run it was stopped at its 60-minute time-out with 399 ports done. The second run, with
