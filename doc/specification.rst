@@ -847,7 +847,7 @@ left out of it and then driven by one BUFx12 for each SRAM from the net behind t
 tree builder would otherwise put them on a separate macro tree that is clocked well before the registers.
 A fakeregfile's two clock pins take 50 fF, which on a leaf net would clock it about 100 ps late. Once the tree is built the constraints are read again, so
 that the port budgets count from the registers' mean arrival. Setup and hold are then repaired at SS and FF
-together, with 10 ps of hold in hand. The SRAMs' 50 ps hold time is covered by hold buffers in the rows below
+together, with 10 ps of hold in hand. The SRAMs' hold time, 55 ps with its derate, is covered by hold buffers in the rows below
 the macro row.
 
 Signals are routed on M2 to M6, and M1 carries cell pins only. Global routing must end without overflow.

@@ -1,7 +1,7 @@
 include = "signoff/lsu_req.limits.toml"
 design = "designs/lsu_req.json"
-# The constraint audit walks the strip's 5,100 ports one at a time, 20 to 46 a minute, about four hours
-# in all, where the default allows one.
+# The constraint audit walks the strip's 5,100 ports one at a time: 32 minutes in run 20, but 20 to 46
+# ports a minute under load in run 19, where the default time-out stopped it.
 patience = 5
 
 [files]
