@@ -331,3 +331,35 @@ DRC have figures only where a run reached the clock tree and routing.
      - 0
      - 0
      - setup repair after the tree on failing paths alone; 23,673 cells of its own; flat +39.2 / +9.2 ps
+   * - 20-owed-fills
+     - aebeb79
+     - sign-off
+     - ``lsu_bank``
+     - +28.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - ``SIGNOFF PASS``; SRAM setup and hold checks derated to 55 ps; 17,928 cells
+   * - 20-owed-fills
+     - aebeb79
+     - sign-off
+     - ``lsu_req``
+     - +1.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - ``SIGNOFF PASS``, constraint audit included; release loop held to 100 ps in layout, sized at global
+       route on failing paths alone; 53,445 cells
+   * - 20-owed-fills
+     - aebeb79
+     - sign-off
+     - ``hudson_lsu``
+     - +72.6
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - ``SIGNOFF PASS``, every partition counted with its own run; 24,507 cells of its own; flat +40.4 /
+       +11.3 ps, release loop +116.5 ps

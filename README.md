@@ -9,42 +9,41 @@ and the bank partition `lsu_bank`, placed four times with 10 SRAMs each.
 
 ![The routed top level: the L outline with the four banks, the request strip and the top's strips](doc/images/hudson_lsu_final.png)
 
-**State: rebuilt from the repository on a new machine (run 19); the bank is signed off again, the
-request partition and the top are not yet.** The bank came out as before and passes its full `signoff run`
-(`SIGNOFF PASS`). The request partition no longer routed at its former placement density, and its flow was
-changed (review row F10); on its new layout every check of its full run passed but the constraint audit
-(`clocks`, `sdc`, `constrained`, `exceptions`), which walks its 5,100 ports in about four hours with this
-version of sign-off and was not completed. The top, rebuilt on the request partition's new
-views with a narrower repair after its tree (review row F11), routes with no violation and meets flat
-timing in both modes at SS and FF; its full run passes every check but `levels`, which asks for the
-request partition's own run on its new GDS. The sign-offs of runs 17 and 18 were on a request partition layout that the flow
-no longer rebuilds. The RTL is frozen, and the outlines are fixed (see below). Figures come from run 19
-(the layouts of commit 7e73aba), unless a row names another run; the runs are recorded in `runs/`.
+**State: every level is signed off (run 20).** Run 20 keeps the fills owed for requests taken before a core
+reset (a reset of both domains at once, as at power-up, clears them), lets the APB side see the core from
+the first cycle after an APB reset, keeps a core reset off the counter snapshot, derates the SRAMs' setup
+and hold checks with their delays, and holds the release loop to its 100 ps in the request partition's
+layout. Each level then passed its full `signoff run` in turn with `SIGNOFF PASS`: the bank, the request
+partition (its constraint audit included) and the top, which counts each partition with its own run.
+Figures come from run 20 (the layouts built from commit aebeb79, judged with the sign-off configuration of
+the commit that records run 20), unless a row names another run; the runs are recorded in `runs/`.
+Short excerpts of the three reports are in `runs/20-owed-fills.rst`.
 
 | target (specification) | measured | source |
 | --- | --- | --- |
-| `clk` 900 MHz at SS with OCV, uncertainty 30 ps | routed worst setup slack +11.7 ps (bank), +35.2 ps (request), +60.3 ps (top, on the partitions' views); flat across the hierarchy +39.2 ps | sign-off `slack`, run 19; `make flat-timing`, run 19 |
-| hold at FF, 8 ps uncertainty | +8.9 ps (bank), +4.9 ps (request), +9.8 ps (top); flat +9.2 ps | sign-off `slack`, run 19; `make flat-timing`, run 19 |
+| `clk` 900 MHz at SS with OCV, uncertainty 30 ps | routed worst setup slack +28.1 ps (bank), +1.9 ps (request), +72.6 ps (top, on the partitions' views); flat across the hierarchy +40.4 ps | sign-off `slack`, run 20; `make flat-timing`, run 20 |
+| hold at FF, 8 ps uncertainty | +9.0 ps (bank), +6.7 ps (request), +11.5 ps (top); flat +11.3 ps | sign-off `slack`, run 20; `make flat-timing`, run 20 |
+| release loop closes with at least 100 ps | +116.5 ps (`u_slots.blocked[3]` to `u_slots.bus_first[22]`) | `make flat-timing`, run 20 |
 | four accesses per cycle on unit-stride 8-byte streams | 4.000 (aligned and unaligned loads and stores, 16-byte-stride stores), also at 6 and 12 slots | `+test=workload`, `make bench-slots` |
 | load latency at most 11 cycles | 10 (8 for an isolated hit) | testbench, every run |
 | port budgets 390 / 445 / 610 ps and 4 ns | constrained with `at_mean_arrival`; partition budgets in `constraints/budgets.rst` | sign-off `sdc`, `constrained` |
-| utilization 46% bank, 52% request | 52.5% and 51.4% routed | `make layout-figures-LEVEL`, run 19 |
+| utilization 46% bank, 52% request | 53.2% and 50.9% routed | `make layout-figures`, run 20 |
 | plain channels at most 12 um | 11.064 to 11.976 um | top outline, `make layout-figures` |
 | routing layers M1 to M6 (partitions), M1 to M7 (top), supply M8 and M9 | set in the flow; routed within them | sign-off `routing` |
-| static IR drop at most 3% (2.5% top, 0.5% each partition) | bank 0.25%, request 0.15%, top 2.05% (VDD) and 2.18% (VSS) on the bump sources with every partition's power | sign-off `ir`, run 19 |
-| SRAM power 1.5 mW each | 15.0 mW of the bank's 20.2 mW; 85.6 mW for the whole design at the workload | sign-off `power`, run 19 |
-| SLVT at most 25% of cells | 0.7% bank, 0.8% request, 0.2% top at synthesis; 0.1%, 11.7% and 0.7% in the routed layouts | `scripts/count_cells.py`, `make layout-figures`, run 19 |
-| about 104,000 placed cells, 40 SRAMs | 87,070 synthesized with the four banks (11,492 a bank, 34,576 request, 6,526 top), `SLOTS` = 8; 146,709 in the routed layouts (17,580 a bank, 52,716 request, 23,673 top), 40 SRAMs | `make synth`, `make layout-figures`, run 19 |
-| scan chains of at most 300 flops, one clock domain each | 12 x 198 and 4 x 197 (bank), 29 x 270, 2 x 269 and 1 x 45 (request), 8 x 279 (top); shift test passes | layouts of run 19; shift test in CI (bank) |
-| coverage 90% of lines and branches | 100% and 100% (bank), 99.4% and 98.6% (request), 99.6% and 99.2% (top) | sign-off `coverage`, CI |
-| mutants (85% of 30, 70% of 20 control) | bank 90% and 95%, request 93% and 100%, top 97% and 100% | sign-off `mutants`, run 15, CI |
+| static IR drop at most 3% (2.5% top, 0.5% each partition) | bank 0.28%, request 0.18%, top 2.19% on the bump sources with every partition's power | sign-off `ir`, run 20 |
+| SRAM power 1.5 mW each | 15.0 mW of the bank's 20.26 mW; 92.7 mW for the whole design at the workload | sign-off `power`, run 20 |
+| SLVT at most 25% of cells | 0.2% bank, 11.2% request, 7.3% top in the routed layouts | `scripts/count_cells.py`, `make layout-figures`, run 20 |
+| about 104,000 placed cells, 40 SRAMs | 87,282 synthesized with the four banks (11,469 a bank, 34,888 request, 6,518 top), `SLOTS` = 8; 149,664 in the routed layouts (17,928 a bank, 53,445 request, 24,507 top), 40 SRAMs | `make synth`, `make layout-figures`, run 20 |
+| scan chains of at most 300 flops, one clock domain each | 16 chains of 197 to 198 (bank), 32 of 45 to 270 (request), 8 of 279 to 280 (top); the shift test passes through all 104 chains (19,128 bits) | `make scan-shift-LEVEL`, run 20 |
+| coverage 90% of lines and branches | 100% and 100% (bank), 99.4% and 98.6% (request), 99.6% and 99.2% (top) | sign-off `coverage`, run 20 |
+| mutants (85% of 30, 70% of 20 control) | bank 90% and 95%, request 93% and 100%, top 97% and 100% | sign-off `mutants`, run 20 |
 
-## RTL freeze and outlines
+## RTL and outlines
 
-The RTL is frozen at commit c13d530 (`rtl/` has not changed since). The outlines are fixed: `lsu_bank`
-134.784 x 60.48 um, `lsu_req` 280.368 x 54.0 um, and the top's L 303.12 x 274.56 um with a notch of
-121.68 x 143.04 um (20.9% of the bounding box, a little under the quarter of the requirements, because the
-fill strip now runs the whole height at the outer edge).
+The RTL changed in run 20 (commits ff48f06 and 5b718d6) for the repairs above. The outlines are fixed:
+`lsu_bank` 134.784 x 60.48 um, `lsu_req` 280.368 x 54.0 um, and the top's L 303.12 x 274.56 um with a notch
+of 121.68 x 143.04 um (20.9% of the bounding box, a little under the quarter of the requirements, because
+the fill strip runs the whole height at the outer edge).
 
 ## Closed
 
@@ -52,60 +51,62 @@ fill strip now runs the whole height at the outer edge).
   cases of the second review (S1 to S5) and of the floorplan and closure rework (F1 to F11).
 - Two Murphi protocol models (`protocol/`, `make model`), which pass with the miss port's rules (run 17:
   121,967 and 5,328,766 states, in 11 s and 126 s); each deliberately broken rule ends in an error trace
-  (`make model-faults`); each finding is a rule of the specification and a testbench case.
+  (`make model-faults`); each finding is a rule of the specification and a testbench case. They were not run
+  again on the RTL of run 20, and do not model a core reset.
 - Full RTL at all three levels, and a self-checking testbench written from the interface document, with a
   reference model. All twelve runs pass in Verilator, with coverage, from random and all-ones starts, and at
-  gate level. Every mutant that a port can see is caught; the seven left are explained in run 15.
+  gate level.
 - The miss port offers one replay request at a time and none while the evict buffer holds its line, so a
-  handler may read memory when it takes a request.
+  handler may read memory when it takes a request. The count of owed fills is kept through a core reset
+  alone, and cleared only by a reset of both domains at once, which power-up applies; the runs `reset_core`
+  and `reset_apb` check the stale-fill and owed-count cases and the APB reads across an APB reset, and fail
+  on the RTL before run 20.
 - The project's own checks: four-state reset simulation in the team's simulator at every level (`make reset-check-LEVEL`),
-  gate simulation from all ones (`make gatesim-ones`), flat timing across the hierarchy, clock figures at the
-  port registers, utilization, channels and SLVT share (`make figures`), each seen to fail on a bad input.
+  gate simulation from all ones (`make gatesim-ones`), flat timing across the hierarchy with the release
+  loop's margin, clock figures at the port registers, utilization, channels and SLVT share (`make figures`),
+  each seen to fail on a bad input.
 - SRAM power views with the kit's placeholder energies removed (`make power-views`), and the top's supply
-  sources on the strap segments under 16 um bumps on a 50 um pitch.
+  sources on the strap segments under 16 um bumps on a 50 um pitch. The SRAMs' setup and hold checks carry
+  the same 10% derate as their delays.
 - The bank partition: its bus pins span its whole edge, it routes with no violations, and its full
-  `signoff run` passes every check (runs 14, 16, 17 and 19, on the same layout, which the new machine
-  rebuilt exactly).
-- The request partition routes with no violation on this machine at a placement density of 0.58, with its
-  drivers sized again on the global routes (review row F10): setup +33.4 ps and hold +14.0 ps in the flow,
-  and every check of its full `signoff run` but the constraint audit passed (run 19). The slot bus budgets
-  are split for the mirrored `u_bank0` (review row F6), its input buffers are kept at placement, the repair
-  after the clock tree keeps 80 ps of setup in hand and its ECO keeps 14 ps of hold and a second slew round.
-  Its routed utilization is 51.4% against 52%.
-- The top routes with no violation on the request partition's new views (run 19). Its clock stage delays
-  each partition's pin until the partition's flops, by the mean that the latency stage measures inside it,
-  meet the top's own registers (review row F8), and its setup repair after the tree works on the failing
-  paths alone (review row F11). A last ECO stage (`flow/eco_fix.tcl`) keeps 45 ps of setup on the hit
-  exchange between banks, which the banks' views read better than flat timing (review row F9), and moves
-  the buffers beside the router's last violations at the notch corner (review row F7). Its full
-  `signoff run` passes every check but `levels` (run 19); its static drop is 2.18% against its 2.5%, with
-  M8 and M9 straps at 10.8 um and every partition counted with its own run's power.
-- Flat timing across the hierarchy in both modes at SS and FF (`make flat-timing`): setup +39.2 ps (the hit
-  exchange from `u_bank3` into `u_bank0`), hold +9.2 ps (run 19). A negative worst slack fails it.
-- `rumur` is installed by `make model` where it is missing (Debian package), and the models ran in run 17.
+  `signoff run` passes every check (run 20).
+- The request partition: placed at 0.58, sized at global route on the failing paths alone, and its release
+  loop held to the period less 100 ps in layout; it routes with no violation and its full `signoff run`
+  passes every check, the constraint audit over its 5,100 ports included (run 20).
+- The top routes with no violation on the partitions' new views (run 20): its ECO left 41 router
+  violations at the notch corner, where the slew buffers of `u_bank0`'s fill wires stand close together, and
+  its last ECO stage cleared them in two rounds of moves. Its full `signoff run` passes every check, with
+  `levels` reading both partitions' own passing runs, and its power (92.7 mW) and static drop (2.19% on the
+  bump sources) count every partition with its own run's power.
+- Flat timing across the hierarchy in both modes at SS and FF (`make flat-timing`): setup +40.4 ps (the hit
+  exchange from `u_bank1` into an SRAM of `u_bank3`), hold +11.3 ps, release loop +116.5 ps (run 20). A
+  negative worst slack, or a release loop under 100 ps, fails it.
 
 ## Open
 
-- The request partition's constraint audit on the layout of run 19 (`clocks`, `sdc`, `constrained`,
-  `exceptions`): two full runs passed every other check, and the audit, about four hours long, was stopped
-  both times before its end. Until it passes, the partition and the top, whose `levels` check asks for
-  it, are not signed off.
-- The top's clock stage adds a first delay buffer whenever a partition's flops are early, and keeps it even
-  where it takes them further from the top's registers: in run 19 `u_bank3`'s flops lie 27.4 ps (SS) after
-  them, where the specification asks for half a buffer.
-- The bank's routed utilization is 52.5% against the specification's 46% (hold and port buffers; its placed
-  48.0% is a listed miss of the floorplan check, `signoff/pending`).
+- The top's clock stage keeps a delay buffer only where it brings a partition's flops closer to the top's
+  registers, by its own estimate, which has both corners loaded. A session with the slow corner alone, as
+  sign-off reads it, puts the partitions' clock pins about 11 ps later, and on the routed layout of run 20
+  the partitions' flops lie from 14.2 ps before (`u_bank2`) to 35.2 ps after (`u_bank3`) the top's
+  registers at SS (8.3 ps before to 21.4 ps after at FF), where the specification asks for half a buffer.
+- The bank's routed utilization is 53.2% against the specification's 46% (hold and port buffers; its placed
+  48.1% is a listed miss of the floorplan check, `signoff/pending`).
 - The notch takes 20.9% of the bounding box, against "about a quarter" in the requirements.
-- The routed layouts hold 146,709 cells, 41% over the requirements' 104,000: most of the difference is
-  buffers (port buffers at every partition port, hold buffers on the slot bus inputs and at the L2 inputs,
-  and the top's long wires).
-- Sign-off's DRC deck samples the top: each run reads 174 of its 868 windows. The full run of run 18 and
-  two more draws on its layout (`--only drc --seed 2` and `--seed 3`) found no judged marker; the router
-  reports no violation over the whole die. The full run of run 19 and two more draws (seeds 2 and 3) read
-  the new layout and found none either. No run covers every window.
+- The routed layouts hold 149,664 cells, 44% over the requirements' 104,000: most of the difference is
+  buffers (port buffers at every partition port, hold buffers on the slot bus inputs and on the 512 fill data
+  inputs, and the top's long wires).
+- Sign-off's DRC deck samples each layout: the top's run reads 174 of its 868 windows. No run covers every
+  window.
 - The partitions' timing views carry no derate on their inner paths, so the top alone reads paths that end
-  inside a partition better than flat timing does (29 ps on the hit exchange into `u_bank3`). The top keeps
-  a margin for it, and flat timing is the check (review row F9).
+  inside a partition better than flat timing does. The top keeps a margin for it, and flat timing is the
+  check (review row F9).
+- Three mutants survive sign-off's draws: in the request partition's run `bank_ready[3]` stuck at 1 in
+  `core_ready` and `ask_misses` stuck at 0 in the write branch of `lsu_apb`, which by reading change nothing
+  at the ports (the banks leave their sweep together, and `ask_misses` is read only while a counter read
+  waits) with no test or proof, and in the top's run the condition at `rtl/lsu_lanes.sv` line 533 stuck at
+  0, which no test catches yet.
+- Not started: the ECO revision (ECO A and ECO B), `make signoff` over every level, and the hand-off views
+  and pin orders of either revision.
 
 ## Using the repository
 
