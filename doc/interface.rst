@@ -26,7 +26,8 @@ Ports
    * - ``clk``
      - in
      - 1
-     - core clock, 1.111 ns in func mode, 10 ns in shift mode
+     - core clock, 1.111 ns in func mode, 10 ns in shift mode. It may stop, low, at any time with ``scan_en``
+       0. The block then holds its state, and a counter read waits until ``clk`` runs.
    * - ``pclk``
      - in
      - 1
@@ -316,8 +317,7 @@ Where requests meet
    * - stores to one row, disjoint bytes
      - No clash. They may be merged into one write. Order free.
    * - different rows in one bank
-     - Bank conflict. The oldest ready access goes first and the others follow, one a cycle. Order free unless
-       they clash, as above.
+     - Bank conflict. The ready accesses go one a cycle, oldest first.
    * - two ready accesses of one port
      - The older goes first, the younger one cycle later.
    * - split access, one row hits and the other misses (the rows straddle a line)
@@ -358,9 +358,11 @@ Resets
 
 ``rst_n`` and ``presetn`` must each stay low for at least four cycles of their own clock, with that clock
 running. Each takes effect a few edges after the pin changes, because it passes a two-flop synchronizer.
-At power-up both must be low together for at least four cycles of each clock. Such a reset of both domains
-also clears the block's count of the fills it is owed, so the miss handler must be reset with it and must
-answer no request taken before it.
+If ``rst_n`` and ``presetn`` are low at the same time, they stay low together for at least four cycles of each
+clock. That is a reset of both domains, and the miss handler is reset with it. Otherwise the reset that ends
+does so at least two ``clk`` cycles before the other begins, and each is a reset of one domain alone. At
+power-up both must be low together. A reset of both domains also clears the block's count of the fills it is
+owed, so the miss handler must answer no request taken before it.
 
 Core reset alone
 ^^^^^^^^^^^^^^^^
@@ -386,11 +388,11 @@ at that edge. The core takes the current value of CTRL as it leaves reset, and t
 APB reset alone
 ^^^^^^^^^^^^^^^
 
-While the APB domain is in reset, ``apb_pready`` is 0 and no APB transfer completes. A transfer that is in
-its access phase when the reset ends completes normally after it. CTRL returns to its reset value, and the
-core sees the new value within three ``clk`` cycles of the reset taking effect. Accesses, misses, fills and
-evictions go on as before, and the counters keep their values. The first APB transfer after the reset
-completes as at any other time.
+While the APB domain is in reset, ``apb_pready`` is 0 and no APB transfer completes. A transfer held through
+the reset completes after it as one whose access phase begins at the second ``pclk`` edge that samples
+``presetn`` high. CTRL returns to its reset value, and the core sees the new value within three ``clk`` cycles
+of the reset taking effect. Accesses, misses, fills and evictions go on as before, and the counters keep their
+values. The first APB transfer after the reset completes as at any other time.
 
 Outputs when not valid
 ----------------------
@@ -464,8 +466,8 @@ transfer takes at least one wait state. Register words are selected by ``apb_pad
    * - write to any register, read of CTRL or STATUS
      - in the second access cycle, after one wait state
    * - read of ACCESSES or MISSES
-     - after wait states while the value crosses from ``clk``, at most eight ``pclk`` cycles with ``clk``
-       running, with the counter's value at some cycle during the transfer
+     - after at most eight wait states with ``clk`` running, with the counter's value at some cycle during the
+       transfer
    * - read of ACCESSES or MISSES during a core reset
      - in the second access cycle, with 0
    * - any transfer to an offset above 0x00C
@@ -476,9 +478,9 @@ transfer takes at least one wait state. Register words are selected by ``apb_pad
      - waits with ``apb_pready`` 0 until the reset ends
 
 Both counters reset only with the core domain. A change of COUNT_EN takes effect in the core within three
-``clk`` cycles of the completing write, and STATUS follows the core within three ``pclk`` cycles. With
-COUNT_EN held at 1 and no access or replay request pending, ACCESSES equals the number of accesses accepted
-since the core reset, and MISSES the number of transfers on the miss port.
+``clk`` cycles after the ``pclk`` edge that ends the write's first access cycle, and STATUS follows the core
+within three ``pclk`` cycles. With COUNT_EN held at 1 and no access or replay request pending, ACCESSES equals
+the number of accesses accepted since the core reset, and MISSES the number of transfers on the miss port.
 
 ACCESSES counts an access at the second edge after its outcome reaches ``lsu_req``, which for a load is the
 edge after its result is sampled (edge 9 for a hit load accepted at edge 0). MISSES counts a replay request at
@@ -488,11 +490,12 @@ can be up to two ahead of the transfers on the miss port.
 Scan
 ----
 
-In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chains are stitched in layout, so they exist
-only in the netlist. The scan flop has an inverted output alone, so every stage of a chain inverts. A bit
-shifted in at ``scan_in[k]`` leaves at ``scan_out[k]`` after as many rising edges as the chain has flops,
-complemented when that number is odd. The layout flow lists every chain's flops, length and polarity in
-``scan_chains.txt`` beside each placed netlist.
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. With ``scan_en`` at 1 the function is not
+defined, and both domains are reset before functional use. Chains are stitched in layout, so they exist only
+in the netlist. The scan flop has an inverted output alone, so every stage of a chain inverts. A bit shifted
+in at ``scan_in[k]`` leaves at ``scan_out[k]`` after as many rising edges as the chain has flops, complemented
+when that number is odd. The layout flow lists every chain's flops, length and polarity in ``scan_chains.txt``
+beside each placed netlist.
 
 .. list-table::
    :header-rows: 1

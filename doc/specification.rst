@@ -518,9 +518,13 @@ again when it leaves reset.
 
 The top's count of the fills owed by the miss handler is kept, because the handler answers the requests it
 took before the reset, and those fills must come before the next request. A request taken, or a fill accepted,
-at the edge where the reset takes effect is counted. The count is cleared only by a reset of both domains at
-once, while the top's synchronized copies of ``rst_n`` and ``presetn`` are both low. Power-up applies both
-resets together.
+at the edge where the reset takes effect is counted. The count is cleared whenever the top's synchronized
+copies of ``rst_n`` and ``presetn`` are both low at one ``clk`` edge, however short the overlap. Each pin has
+its own two-flop synchronizer, so pins that overlap, or change within a cycle of each other, can be seen
+either way. The interface therefore allows overlapping resets only when they stay low together for at least
+four cycles of each clock, which certainly clears the count, and otherwise asks for two ``clk`` cycles between
+the end of one and the start of the other, so that no edge sees both low. Power-up applies both resets
+together.
 
 APB reset
 ^^^^^^^^^

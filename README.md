@@ -58,7 +58,8 @@ the fill strip runs the whole height at the outer edge).
   gate level.
 - The miss port offers one replay request at a time and none while the evict buffer holds its line, so a
   handler may read memory when it takes a request. The count of owed fills is kept through a core reset
-  alone, and cleared only by a reset of both domains at once, which power-up applies; the runs `reset_core`
+  alone, and cleared only by a reset of both domains, which power-up applies. Two resets that overlap must stay
+  low together for four cycles of each clock, and otherwise lie two `clk` cycles apart. The runs `reset_core`
   and `reset_apb` check the stale-fill and owed-count cases and the APB reads across an APB reset, and fail
   on the RTL before run 20.
 - The project's own checks: four-state reset simulation in the team's simulator at every level (`make reset-check-LEVEL`),
