@@ -44,6 +44,15 @@ equiv-$(1): $(SYNTH_OUT)/$(1)/$(1).v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
+# the ECO revision's patch logic for the routed request partition, each ECO mapped on its own; the
+# store priority term sits in the release loop and takes the fastest flavour alone
+PATCH_FLAVOURS_store_priority := SL
+PATCH_FLAVOURS_one_slot := R L SL
+
+$(BUILD)/eco/patch/%_patch.v: eco/%_patch.sv tools/patch_synth.tcl
+	mkdir -p $(@D)
+	$(SYNTH_CMD) tools/patch_synth.tcl $*_patch $@ $< "$(PATCH_FLAVOURS_$*)" > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
+
 # shift test of a placed level: every chain at once with scan_en held at 1, the kit's RVT models
 # (wrapped for the other flavours) and the project's own models of the clock gate and SRAMs. The top
 # runs with its placed partitions, whose chains sit at the top scan bits that lsu_pkg sets.
