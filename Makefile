@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 SLOTS ?= 8
 
-.PHONY: all ci ci-lock ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan clean
+.PHONY: all ci ci-lock ci-function ci-function-eco ci-flow ci-equiv ci-early ci-floorplan ci-scan signoff clean
 
 all: place
 
@@ -11,6 +11,7 @@ include tb/tb.mk
 include protocol/protocol.mk
 include flow/flow.mk
 include scripts/figures.mk
+include eco/eco.mk
 
 # the SRAMs' Liberty with the kit's placeholder energies removed, so that each SRAM's power is the
 # specification's 1.5 mW alone; sign-off reads these
@@ -32,7 +33,7 @@ SIGNOFF_LEVELS := lsu_bank lsu_req hudson_lsu
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # the checks that every landing runs
-ci: ci-lock ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan check-power-sources
+ci: ci-lock ci-function ci-function-eco ci-flow ci-equiv ci-early ci-floorplan ci-scan check-power-sources count-eco-bad-case
 
 ci-lock:
 	$(SIGNOFF) lock
@@ -44,6 +45,11 @@ ci-function: power-views
 	    --out $(BUILD)/signoff/ci-function-$$level || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci-function failed at:$$failed"; exit 1; fi
+
+# the ECO revision's bench, coverage and mutants on its patched sources
+ci-function-eco: eco-src power-views
+	$(SIGNOFF) run signoff/lsu_req-eco.toml $(ECO_SIGNOFF_VARS) -j $(THREADS) --only $(CI_FUNCTION_CHECKS) \
+	  --out $(BUILD)/signoff/ci-function-lsu_req-eco
 
 # the bank partition through global placement, failing on unconstrained endpoints, unmatched
 # constraints, illegal macros and unconnected supplies
@@ -64,6 +70,27 @@ ci-floorplan: ci-flow
 
 ci-scan: ci-flow
 	$(MAKE) scan-shift-lsu_bank
+
+# Every level of both revisions from the checkout to GDS, then one whole sign-off run at a time and the
+# project's own checks. It runs outside CI, and the list it ends with is the next work.
+SIGNOFF_OWN_CHECKS := flat-timing flat-timing-eco check-floorplan layout-figures clock-figures \
+  scan-shift-hudson_lsu scan-shift-eco count-eco equiv-eco \
+  reset-check-lsu_bank-final reset-check-lsu_req-place reset-check-hudson_lsu-place \
+  reset-check-lsu_req-eco reset-check-hudson_lsu-eco
+
+signoff: power-views finish-hudson_lsu eco-revision
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || failed="$$failed $$level-base"; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level-eco.toml $(ECO_SIGNOFF_VARS) -j $(THREADS) || failed="$$failed $$level-eco"; \
+	done; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed at:$$failed"; exit 1; fi; \
+	echo "make signoff: every level of both revisions passed"
 
 clean:
 	rm -rf $(BUILD)/*
