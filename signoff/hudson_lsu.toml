@@ -1,10 +1,11 @@
 include = "signoff/hudson_lsu.limits.toml"
-design = "design.json"
+name = "hudson_lsu-$revision"
+design = "$source/design.json"
 
 [files]
 synth = "build/synth/hudson_lsu/hudson_lsu.v"
-def = "build/flow/hudson_lsu/final.def"
-gds = "build/flow/hudson_lsu/hudson_lsu.gds"
+def = "$layout/hudson_lsu/final.def"
+gds = "$layout/hudson_lsu/hudson_lsu.gds"
 
 [power]
 # 16 um bump pads, VDD at (2.78, 12.28) in 50 um steps and VSS moved 25 um in x and y.
@@ -72,15 +73,17 @@ vars = { LSU_MODE = "shift" }
 # hardened partitions, with the views their own layout writes
 [[macro]]
 name = "lsu_req"
-lef = "build/flow/lsu_req/lsu_req.lef"
-gds = "build/flow/lsu_req/lsu_req.gds"
-lib = { slow = "build/flow/lsu_req/lsu_req_ss.lib", typical = "build/flow/lsu_req/lsu_req_tt.lib", fast = "build/flow/lsu_req/lsu_req_ff.lib" }
+lef = "$layout/lsu_req/lsu_req.lef"
+gds = "$layout/lsu_req/lsu_req.gds"
+lib = { slow = "$layout/lsu_req/lsu_req_ss.lib", typical = "$layout/lsu_req/lsu_req_tt.lib", fast = "$layout/lsu_req/lsu_req_ff.lib" }
+report = "build/signoff/lsu_req-$revision/report.json"
 
 [[macro]]
 name = "lsu_bank"
-lef = "build/flow/lsu_bank/lsu_bank.lef"
-gds = "build/flow/lsu_bank/lsu_bank.gds"
-lib = { slow = "build/flow/lsu_bank/lsu_bank_ss.lib", typical = "build/flow/lsu_bank/lsu_bank_tt.lib", fast = "build/flow/lsu_bank/lsu_bank_ff.lib" }
+lef = "$layout/lsu_bank/lsu_bank.lef"
+gds = "$layout/lsu_bank/lsu_bank.gds"
+lib = { slow = "$layout/lsu_bank/lsu_bank_ss.lib", typical = "$layout/lsu_bank/lsu_bank_tt.lib", fast = "$layout/lsu_bank/lsu_bank_ff.lib" }
+report = "build/signoff/lsu_bank-$revision/report.json"
 
 # memories inside the banks, with the power views that the banks are signed off with
 [[macro]]
@@ -132,3 +135,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after the floorplan, so the RTL ties the top's own scan_out bits low"
+
+# The ECO revision's runs set these to its own sources and layouts (eco/eco.mk, ECO_SIGNOFF_VARS).
+[vars]
+revision = "base"
+source = "."
+synth = "build/synth"
+layout = "build/flow"

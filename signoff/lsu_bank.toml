@@ -1,5 +1,6 @@
 include = "signoff/lsu_bank.limits.toml"
-design = "designs/lsu_bank.json"
+name = "lsu_bank-$revision"
+design = "$source/designs/lsu_bank.json"
 
 [files]
 synth = "build/synth/lsu_bank/lsu_bank.v"
@@ -68,3 +69,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after the floorplan, so the RTL ties scan_out low"
+
+# The ECO revision's runs set these to its own sources and layouts (eco/eco.mk, ECO_SIGNOFF_VARS).
+[vars]
+revision = "base"
+source = "."
+synth = "build/synth"
+layout = "build/flow"

@@ -1,13 +1,14 @@
 include = "signoff/lsu_req.limits.toml"
-design = "designs/lsu_req.json"
+name = "lsu_req-$revision"
+design = "$source/designs/lsu_req.json"
 # The constraint audit walks the strip's 5,100 ports one at a time: 32 minutes in run 20, but 20 to 46
 # ports a minute under load in run 19, where the default time-out stopped it.
 patience = 5
 
 [files]
-synth = "build/synth/lsu_req/lsu_req.v"
-def = "build/flow/lsu_req/final.def"
-gds = "build/flow/lsu_req/lsu_req.gds"
+synth = "$synth/lsu_req/lsu_req.v"
+def = "$layout/lsu_req/final.def"
+gds = "$layout/lsu_req/lsu_req.gds"
 
 [[mode]]
 name = "func"
@@ -80,7 +81,7 @@ reason = "registers are words, so the byte address bits are ignored"
 [[allow]]
 what = "unread_input"
 names = ["apb_pwdata[1*]", "apb_pwdata[2*]", "apb_pwdata[3*]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]"]
-reason = "CTRL keeps only COUNT_EN, and writes to its reserved bits 31:1 are ignored"
+reason = "CTRL keeps COUNT_EN, and ONE_SLOT in the ECO revision, and writes to its reserved bits are ignored"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -111,8 +112,8 @@ reason = "core ready and the counter acknowledge reach pclk through two-flop syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.u_apb_reset_sync.stage2", "u_apb.ask", "u_apb.count_enable_reg"]
-reason = "the synchronized APB reset, the counter request and COUNT_EN reach clk through two-flop synchronizers"
+from = ["u_apb.u_apb_reset_sync.stage2", "u_apb.ask", "u_apb.*_reg"]
+reason = "the synchronized APB reset, the counter request, COUNT_EN and the ECO revision's ONE_SLOT reach clk through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
@@ -132,3 +133,10 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
+
+# The ECO revision's runs set these to its own sources and layouts (eco/eco.mk, ECO_SIGNOFF_VARS).
+[vars]
+revision = "base"
+source = "."
+synth = "build/synth"
+layout = "build/flow"
