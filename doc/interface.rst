@@ -304,7 +304,7 @@ Where requests meet
      - outcome
    * - loads to one row or one byte, different ports
      - Never blocked by each other. Loads to the same row released in one cycle are merged into one bank
-       access, and none is delayed by the others. Order free.
+       access, and none is delayed by the others, unless CTRL.ONE_SLOT is 1 (ECO revision). Order free.
    * - load and store with overlapping bytes (true clash)
      - The younger is released one cycle after the older at the earliest. The load sees the store's data exactly when
        the store is older.
@@ -313,7 +313,7 @@ Where requests meet
    * - false clash (address bits 11:4 equal, different rows, overlapping byte positions)
      - The younger waits one cycle if one of them is a store. The outcome is the same as with no clash.
    * - load and store to one row, disjoint bytes
-     - No clash. The load goes first when both are ready. Order free.
+     - No clash. The load goes first when both are ready, except in a store turn (ECO revision). Order free.
    * - stores to one row, disjoint bytes
      - No clash. They may be merged into one write. Order free.
    * - different rows in one bank
@@ -439,7 +439,9 @@ transfer takes at least one wait state. Register words are selected by ``apb_pad
      - CTRL
      - RW
      - 0x0000_0001
-     - bit 0 COUNT_EN: the counters count when 1. Bits 31:1 are reserved, read 0 and ignore writes.
+     - bit 0 COUNT_EN: the counters count when 1. Bit 1 ONE_SLOT (ECO revision, reset 0): each bank access
+       serves one slot when 1 (see "ECO revision"). Bits 31:2 are reserved, read 0 and ignore writes, and
+       so is bit 1 in the base revision.
    * - 0x004
      - STATUS
      - RO
@@ -486,6 +488,24 @@ ACCESSES counts an access at the second edge after its outcome reaches ``lsu_req
 edge after its result is sampled (edge 9 for a hit load accepted at edge 0). MISSES counts a replay request at
 the edge after the block passes it to the miss port's register stage, so while ``miss_ready`` is held at 0 it
 can be up to two ahead of the transfers on the miss port.
+
+ECO revision
+------------
+
+The ECO revision differs from the base in two behaviours and one register bit. Everything else, ports
+included, is the same.
+
+Store priority (ECO A). Each cycle releases loads whenever a load is ready. After 16 cycles in a row in which
+both a load and a store were ready, the next cycle is a store turn: no load is released in it, and the ready
+stores are released. The count restarts after the store turn, and in any cycle in which no load or no store
+is ready. A store that is ready behind a continuous stream of ready loads is therefore released at most 17
+cycles after it became ready.
+
+One slot per bank access (ECO B). With CTRL.ONE_SLOT at 1, each bank access serves one slot. Loads to one row
+released in the same cycle are not merged, and they go one a cycle, oldest first, as in a bank conflict. The
+bit applies to accesses that enter the slots from the third ``clk`` cycle after the ``pclk`` edge that ends
+the write's first access cycle. Accesses already in the slots keep the merge they had. Results are the same
+either way.
 
 Scan
 ----

@@ -277,7 +277,8 @@ times the loop at the full period.
 
 #. A slot is ready when it is valid, no ``blocking`` bit is set in its row, and releasing is not stopped
    (freeze or fill, below). A port whose lane entry at its write pointer is not free releases nothing.
-#. The batch kind is load if any ready slot holds a load, otherwise store.
+#. The batch kind is load if any ready slot holds a load, otherwise store. In the ECO revision no load is
+   ready in a store turn (see "ECO revision").
 #. In each bank the leader is the oldest candidate with a row in that bank. Candidates whose row in that bank
    equals the leader's are granted with it. The row-equal bit used for a pair in a bank is the one that
    compares the two slots' rows in that bank.
@@ -1077,14 +1078,35 @@ partition loses about 3,300 cells and each bank about 500. At 12 slots the reque
 bank. The request partition is 57% over its planned 22,000 cells because its 32 lane entries and 38 compare
 units are larger than the plan counted, and the bank is 36% under its planned 18,000.
 
-ECO provisions
---------------
+ECO revision
+------------
 
-Both ECOs land in ``lsu_req``. The first gives release priority to a store batch that has waited 16 cycles,
-with a 4-bit counter and a term in the batch-kind choice of the release loop. The second adds an APB bit,
-synchronized to ``clk``, that limits each bank access to one slot, with a term in the merge grant. CTRL bit 1
-is reserved for it. The base layout leaves placement room and clock-leaf capacity for about 200 cells near
-the release loop and the APB block, and the release loop keeps its 100 ps of slack.
+Both ECOs land in ``lsu_req``, and the ECO revision is the base design with both. The base layout leaves
+placement room and clock-leaf capacity for about 200 cells near the release loop and the APB block, and the
+release loop keeps 100 ps of slack for their terms. The RTL changes stand in ``eco/rtl.patch`` and the bench's
+in ``eco/tb.patch``, which ``make eco-src`` applies to a copy of the sources.
+
+ECO A, store priority. ``lsu_slots`` counts in ``store_wait`` (4 bits) the cycles in a row in which both a load
+and a store are ready, so that loads are chosen and the stores wait. At the sixteenth such cycle it sets
+``store_turn`` for one cycle. In that cycle no load is ready, so the release loop releases stores. The count
+restarts after the store turn and in every cycle without a ready load or without a ready store. In the loop
+the term masks the load slots' ready bits, ahead of the kind choice, so it adds one gate to the loop's start.
+A store turn that a failing outcome stops releases nothing, and the count then starts again.
+
+ECO B, one slot per bank access. CTRL bit 1 (ONE_SLOT) passes a two-flop synchronizer into ``clk``. While it
+is 1, a slot written into the slot array stores no row-equal bits, so in every bank it is granted only as its
+bank's leader. Each bank access then serves one slot, and accesses that would have merged go one a cycle,
+oldest first, as in a bank conflict. Slots written before the bit reached the core keep the bits they stored.
+
+Both are added to the routed base partition by ``flow/eco_patch.tcl`` and are not synthesized with the rest.
+The patch logic of each ECO (``eco/store_priority_patch.sv``, ``eco/one_slot_patch.sv``) is written on the
+scan flops' inverted outputs and mapped on its own. The script places each new flop beside a base flop of its
+clock, on that flop's clock leaf and scan enable, and after it in its scan chain. For ECO A it moves the loads
+of the eight ``blocked`` outputs to the patch term and keeps the scan path to the next flop on the flop's own
+output. For ECO B it puts an AND gate between each compare result and the record flops that store it, one gate
+for each compare net, driven through a buffer for each twelve gates. The base cells are locked while the new
+cells are legalized, fill is placed again, and every net with a new pin is routed again. The equivalence check
+proves the patched netlist equal to the changed RTL.
 
 Protocol models
 ---------------
