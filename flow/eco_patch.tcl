@@ -152,7 +152,7 @@ add_flop eco_a {u_slots.store_turn$_SDFF_PP0_} SDFHx4_ASAP7_75t_SL {u_slots.vali
 # COUNT_EN's
 add_flop eco_b {u_apb.one_slot_reg$_DFFE_PP_} SDFHx1_ASAP7_75t_R {u_apb.count_enable_reg$_DFFE_PP_}
 add_flop eco_b {u_apb.u_one_slot_sync.stage1$_SDFF_PP0_} SDFHx1_ASAP7_75t_R {u_apb.u_count_enable_sync.stage1$_SDFF_PP1_}
-add_flop eco_b {u_apb.u_one_slot_sync.stage2$_SDFF_PP0_} SDFHx1_ASAP7_75t_R {u_apb.u_count_enable_sync.stage2$_SDFF_PP1_}
+add_flop eco_b {u_apb.u_one_slot_sync.stage2$_SDFF_PP0_} SDFHx4_ASAP7_75t_R {u_apb.u_count_enable_sync.stage2$_SDFF_PP1_}
 
 # The patch logic's ports, each an existing net or a new one. blocked_turn_n takes over every
 # function load of the block bits' outputs, and prdata_1_new_d the D pin of the read data's bit 1.

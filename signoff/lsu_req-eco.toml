@@ -5,8 +5,8 @@ include = "signoff/lsu_req.toml"
 [frozen]
 start = "build/flow/lsu_req/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_slots.store_wait*", "u_slots.store_turn*", "u_apb.one_slot_reg*", "u_apb.u_one_slot_sync*", "FILLER*"]
-reason = "the ECO's new flops join existing clock leaves, and fill is taken out and placed again round the new cells"
+except = ["u_slots.store_wait*", "u_slots.store_turn*", "u_apb.one_slot_reg*", "u_apb.u_one_slot_sync*"]
+reason = "the ECO's new flops join existing clock leaves"
 
 # two ECOs of at most 200 added and 500 moved cells each; scripts/eco_count.py counts each ECO alone
 [[goal]]
