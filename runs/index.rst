@@ -363,3 +363,24 @@ DRC have figures only where a run reached the clock tree and routing.
      - 0
      - ``SIGNOFF PASS``, every partition counted with its own run; 24,507 cells of its own; flat +40.4 /
        +11.3 ps, release loop +116.5 ps
+   * - 21-eco-revision
+     - 45e0aa0
+     - sign-off
+     - ``lsu_bank-eco``
+     - +28.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - ``SIGNOFF PASS``; the base layout; ``lsu_bank-base`` passed again with the same figures
+   * - 21-eco-revision
+     - 45e0aa0
+     - sign-off
+     - ``lsu_req-eco``
+     - +0.2
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - ``SIGNOFF PASS``; ECO A 73 and ECO B 149 cells added, none moved; flat +22.8 / +6.8 ps, release
+       loop +22.8 ps; ``lsu_req-base`` passed again with the same figures

@@ -34,6 +34,23 @@ lsu_bank-base,setup_slack_ns,0.028132
 lsu_bank-base,synth_cells,11469
 lsu_bank-base,timed_endpoints,16220
 lsu_bank-base,wire_length_um,182180
+lsu_bank-eco,bench_cycles,16004
+lsu_bank-eco,bench_load_latency_cycles,10
+lsu_bank-eco,bench_stream_accesses_per_cycle,4
+lsu_bank-eco,bench_stream_end_ns,11347.2
+lsu_bank-eco,bench_stream_start_ns,5280
+lsu_bank-eco,cell_area_um2,2520.3
+lsu_bank-eco,core_area_um2,4690.91
+lsu_bank-eco,die_area_um2,8151.74
+lsu_bank-eco,excepted_endpoints,0
+lsu_bank-eco,exceptions,2
+lsu_bank-eco,hold_slack_ns,0.008974
+lsu_bank-eco,period_ns,1.111
+lsu_bank-eco,power_mw,20.262
+lsu_bank-eco,setup_slack_ns,0.028132
+lsu_bank-eco,synth_cells,11469
+lsu_bank-eco,timed_endpoints,16220
+lsu_bank-eco,wire_length_um,182180
 lsu_req-base,bench_cycles,16004
 lsu_req-base,bench_load_latency_cycles,10
 lsu_req-base,bench_stream_accesses_per_cycle,4
@@ -52,3 +69,21 @@ lsu_req-base,setup_slack_ns,0.001885
 lsu_req-base,synth_cells,34888
 lsu_req-base,timed_endpoints,42526
 lsu_req-base,wire_length_um,736390
+lsu_req-eco,bench_cycles,16004
+lsu_req-eco,bench_load_latency_cycles,10
+lsu_req-eco,bench_stream_accesses_per_cycle,4
+lsu_req-eco,bench_stream_end_ns,11347.2
+lsu_req-eco,bench_stream_start_ns,5280
+lsu_req-eco,cell_area_um2,7327.88
+lsu_req-eco,core_area_um2,14422.3
+lsu_req-eco,die_area_um2,15139.9
+lsu_req-eco,excepted_endpoints,288
+lsu_req-eco,exceptions,8
+lsu_req-eco,hold_slack_ns,0.003929
+lsu_req-eco,max_delays_ns,1.111
+lsu_req-eco,period_ns,1.111
+lsu_req-eco,power_mw,6.81688
+lsu_req-eco,setup_slack_ns,0.000204
+lsu_req-eco,synth_cells,35033
+lsu_req-eco,timed_endpoints,42558
+lsu_req-eco,wire_length_um,738060

@@ -9,15 +9,15 @@ and the bank partition `lsu_bank`, placed four times with 10 SRAMs each.
 
 ![The routed top level: the L outline with the four banks, the request strip and the top's strips](doc/images/hudson_lsu_final.png)
 
-**State: every level is signed off (run 20).** Run 20 keeps the fills owed for requests taken before a core
-reset (a reset of both domains at once, as at power-up, clears them), lets the APB side see the core from
-the first cycle after an APB reset, keeps a core reset off the counter snapshot, derates the SRAMs' setup
-and hold checks with their delays, and holds the release loop to its 100 ps in the request partition's
-layout. Each level then passed its full `signoff run` in turn with `SIGNOFF PASS`: the bank, the request
-partition (its constraint audit included) and the top, which counts each partition with its own run.
-Figures come from run 20 (the layouts built from commit aebeb79, judged with the sign-off configuration of
-the commit that records run 20), unless a row names another run; the runs are recorded in `runs/`.
-Short excerpts of the three reports are in `runs/20-owed-fills.rst`.
+**State: the base revision is signed off at every level (runs 20 and 21); the ECO revision is built and
+signed off at the partitions, and its top run is open (run 21).** Run 20 signed off each level of the base
+design with `SIGNOFF PASS`. Run 21 rebuilt every base level from the checkout with the same figures, passed
+the bank and request partitions' full runs again under the variant configurations (`NAME-base`), and built
+the ECO revision: ECO A (store priority) and ECO B (one slot per bank access) as RTL and bench patches in
+`eco/`, and their patch logic added by script to the routed request partition, with no base cell moved.
+Figures come from run 20 (the layouts built from commit aebeb79), unless a row names run 21 (the layouts
+of commit 45e0aa0, which rebuilds the base layouts unchanged). The runs are recorded in `runs/`, with
+excerpts in `runs/20-owed-fills.rst` and `runs/21-eco-revision.rst`.
 
 | target (specification) | measured | source |
 | --- | --- | --- |
@@ -37,6 +37,8 @@ Short excerpts of the three reports are in `runs/20-owed-fills.rst`.
 | scan chains of at most 300 flops, one clock domain each | 16 chains of 197 to 198 (bank), 32 of 45 to 270 (request), 8 of 279 to 280 (top); the shift test passes through all 104 chains (19,128 bits) | `make scan-shift-LEVEL`, run 20 |
 | coverage 90% of lines and branches | 100% and 100% (bank), 99.4% and 98.6% (request), 99.6% and 99.2% (top) | sign-off `coverage`, run 20 |
 | mutants (85% of 30, 70% of 20 control) | bank 90% and 95%, request 93% and 100%, top 97% and 100% | sign-off `mutants`, run 20 |
+| ECO revision: at most 200 cells added and 500 moved per ECO and level; macros, outlines, pins and clock tree kept | request partition: ECO A 73 cells (5 flops), ECO B 149 cells (3 flops), no base cell moved, resized or removed; the bank and the top's own layout unchanged | `make count-eco`, sign-off `frozen`, run 21 |
+| ECO revision equal to the changed RTL, at the same targets | patched netlist equal to the ECO RTL; flat setup +22.8 ps, hold +6.8 ps, release loop +22.8 ps (the ECO terms spend 93.7 ps of its reserve); `lsu_bank-eco` and `lsu_req-eco` `SIGNOFF PASS`, setup +0.2 ps and hold +3.9 ps in the request partition | `make equiv-eco`, `make flat-timing-eco`, sign-off, run 21 |
 
 ## RTL and outlines
 
@@ -79,6 +81,13 @@ the fill strip runs the whole height at the outer edge).
   its last ECO stage cleared them in two rounds of moves. Its full `signoff run` passes every check, with
   `levels` reading both partitions' own passing runs, and its power (92.7 mW) and static drop (2.19% on the
   bump sources) count every partition with its own run's power.
+- The ECO revision (run 21): ECO A and ECO B in `eco/rtl.patch`, their tests in `eco/tb.patch` (inside the
+  `clash` and `apb` runs, failing on the base RTL), and `flow/eco_patch.tcl`, which adds the mapped patch
+  logic to the routed request partition with its new flops on existing clock leaves and scan chains. The
+  patched netlist is proved equal to the ECO RTL, its scan chains shift, its reset check passes, and
+  `lsu_bank-eco` and `lsu_req-eco` pass their full runs with `SIGNOFF PASS` (the request partition: setup
+  +0.2 ps on the base's `out_complete` input budget, hold +3.9 ps, IR drop 0.18%, 6.82 mW, 222 cells added
+  and none moved).
 - Flat timing across the hierarchy in both modes at SS and FF (`make flat-timing`): setup +40.4 ps (the hit
   exchange from `u_bank1` into an SRAM of `u_bank3`), hold +11.3 ps, release loop +116.5 ps (run 20). A
   negative worst slack, or a release loop under 100 ps, fails it.
@@ -106,8 +115,14 @@ the fill strip runs the whole height at the outer edge).
   at the ports (the banks leave their sweep together, and `ask_misses` is read only while a counter read
   waits) with no test or proof, and in the top's run the condition at `rtl/lsu_lanes.sv` line 533 stuck at
   0, which no test catches yet.
-- Not started: the ECO revision (ECO A and ECO B), `make signoff` over every level, and the hand-off views
-  and pin orders of either revision.
+- The ECO revision's top has no full sign-off run yet (`hudson_lsu-eco`), and the base top's was repeated in
+  run 21 only for `lock`, `design` and `levels`. The revision's GDS of the top is merged, and its flat
+  timing, scan shift and reset checks pass.
+- `make signoff` exists but has not been run whole from a clean checkout; the level runs and own checks it
+  calls were run one by one in run 21.
+- The ECO tests run only at 8 slots, the protocol models do not model either ECO, and the revision has had
+  no independent design review of its own.
+- Not started: the hand-off views and pin orders of either revision.
 
 ## Using the repository
 
@@ -115,10 +130,10 @@ The test command, which `.ci/run` calls, is
 
     make -k ci
 
-It runs the lock, design, bench, mutant and coverage checks at every level, synthesis and placement of the
+It runs the lock, design, bench, mutant and coverage checks at every level and on the ECO revision's sources, synthesis and placement of the
 bank, equivalence of the placed bank netlist with its RTL, `signoff run --early` at every level, the floorplan
-check with its bad case, the bad cases of the figure scripts, the scan shift test and the check of the top's
-supply sources against its outline. Other targets:
+check with its bad case, the bad cases of the figure scripts, the scan shift test, the check of the top's
+supply sources against its outline and the bad case of the ECO cell count. Other targets:
 
 | target | what it does |
 | --- | --- |
@@ -131,6 +146,9 @@ supply sources against its outline. Other targets:
 | `make reset-check-LEVEL`, `make gatesim-ones` | four-state reset simulation, gate simulation from all ones |
 | `make figures` | flat timing, clock figures at the port registers, utilization, channels, SLVT share |
 | `make power-views`, `make check-power-sources` | SRAM power views; the top's bump sources against its outline |
+| `make eco-revision` | the ECO revision: patched sources, synthesis, the patch on the routed request partition, views, the top's GDS |
+| `make equiv-eco`, `make scan-shift-eco`, `make count-eco`, `make flat-timing-eco`, `make reset-check-LEVEL-eco` | the project's own checks on the ECO revision |
+| `make signoff` | every level of both revisions to GDS, each `signoff run` in turn, then the project's own checks |
 
 Required tools: the installed `signoff` command (the project's sign-off, configured in `signoff/`), the team's
 synthesis, layout, simulation and equivalence tools (see `tools/README.rst` for versions and which runs each
@@ -150,4 +168,5 @@ to `build/`, which may be a link to a cache folder.
 | `scripts/` | the project's own checks and figures: floorplan, cell count, scan shift, reset, flat timing, clocks, power sources |
 | `doc/` | specification, interface, review table, pictures |
 | `runs/` | run table and records |
+| `eco/` | the ECO revision: RTL and bench patches, the patch logic mapped for the layout, its make rules |
 | `tests/cases/` | inputs that the project's own checks must reject |
