@@ -115,8 +115,12 @@ the fill strip runs the whole height at the outer edge).
   at the ports (the banks leave their sweep together, and `ask_misses` is read only while a counter read
   waits) with no test or proof, and in the top's run the condition at `rtl/lsu_lanes.sv` line 533 stuck at
   0, which no test catches yet.
-- The ECO revision's top has no full sign-off run yet (`hudson_lsu-eco`), and the base top's was repeated in
-  run 21 only for `lock`, `design` and `levels`. The revision's GDS of the top is merged, and its flat
+- The ECO revision's top fails its full run (`hudson_lsu-eco`, after run 21's commit 3984682) on hold alone:
+  `apb_pwdata[1] to u_req/apb_pwdata[1]` at -47 ps (SS) to -33 ps (FF), 2 endpoints. The base partition
+  left `apb_pwdata[1]` unread, so the top wire to it has no hold delay, and the patched partition's view
+  now gives that pin a hold check. Every other check, `levels` and `frozen` included, passed. The fix is a
+  hold buffer on that input inside the patch or at the top. The base top's run was repeated in run 21 only
+  for `lock`, `design` and `levels`. The revision's GDS of the top is merged, and its flat
   timing, scan shift and reset checks pass.
 - `make signoff` exists but has not been run whole from a clean checkout; the level runs and own checks it
   calls were run one by one in run 21.
