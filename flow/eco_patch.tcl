@@ -27,6 +27,30 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 
+# Input signals of the base partition that nothing reads: the top gave their wires no hold repair, since
+# the partition's timing views had no check on them. Any that the patch reads gets a hold delay below.
+proc input_loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+set unread_inputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [input_loads $net]
+  if {[llength $loads] == 0} {
+    lappend unread_inputs [$bterm getName]
+  } elseif {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+      if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [llength [input_loads [$iterm getNet]]] == 0)} {
+        lappend unread_inputs [$bterm getName]
+      }
+    }
+  }
+}
+puts "eco_patch: [llength $unread_inputs] input signals unread in the base"
+
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -441,6 +465,73 @@ for {set s 0} {$s < 8} {incr s} {
   }
 }
 
+# Hold at the top. The top repaired hold on its wires to this partition against the base's timing
+# views, so a patch path from an input port that is shorter than the base's paths raises that pin's hold
+# requirement beyond what the top's wire delivers. Each APB input that the patch reads therefore reaches
+# the patch's own loads through a chain of hold buffers; the base's loads keep the port net as it is.
+# Three buffers (about 36 ps at FF and 75 ps at SS) cover the largest rise without them, apb_pwrite's
+# (+32 ps at FF, +71 ps at SS), and apb_pwdata[1], which the base leaves unread so that the top's wire
+# to it has no hold delay at all (-47 ps at SS, -33 ps at FF), takes six. The core reset, the patch's
+# other input, is a clk input with a setup budget, and the top meets its hold with the patch as it is.
+set hold_master [$db findMaster BUFx2_ASAP7_75t_R]
+set newly_read {}
+set delayed {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set port_loads [input_loads [port_net $name]]
+  set loads [lmap iterm $port_loads {expr {[lsearch -exact $new_cells [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
+  set unread [expr {[lsearch -exact $unread_inputs $name] >= 0}]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {$unread} {
+    lappend newly_read $name
+  }
+  if {![string match apb_* $name]} {
+    if {$unread} {
+      error "eco_patch: the patch reads $name, which the base leaves unread and which has no hold delay rule"
+    }
+    continue
+  }
+  set chain_cells [expr {$unread ? 6 : 3}]
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set tag [regsub -all {[^A-Za-z0-9]} $name _]
+  set from [port_net $name]
+  for {set k 0} {$k < $chain_cells} {incr k} {
+    set cell [odb::dbInst_create $block $hold_master "eco_b_port_hold_${tag}_$k"]
+    set out [new_net "eco_b_port_hold_${tag}_net_$k"]
+    [$cell findITerm A] connect $from
+    [$cell findITerm Y] connect $out
+    set f [expr {($k + 0.5) / $chain_cells}]
+    $cell setLocation [expr {int($pin_x + $f * ($load_x - $pin_x))}] [expr {int($pin_y + $f * ($load_y - $pin_y))}]
+    $cell setPlacementStatus PLACED
+    lappend new_cells $cell
+    set from $out
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $from
+  }
+  lappend delayed "$name:$chain_cells"
+}
+puts "eco_patch: inputs unread in the base and read by the patch: [join $newly_read { }]"
+puts "eco_patch: hold buffers ahead of the patch's loads of [join $delayed { }]"
+
 global_connect
 
 # Base cells are locked while the new cells are legalized, so that only the new cells and the fill
@@ -516,5 +607,14 @@ report_worst_slack -max -digits 1 > $reports/patch_summary.rpt
 report_worst_slack -min -digits 1 >> $reports/patch_summary.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $reports/patch_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/patch_hold.rpt
+# the patch paths behind each hold chain, at both corners
+set port_report [open $reports/patch_port_hold.rpt w]
+close $port_report
+foreach entry $delayed {
+  set tag [regsub -all {[^A-Za-z0-9]} [lindex [split $entry :] 0] _]
+  foreach scene {fast slow} {
+    report_checks -path_delay min -through [get_pins eco_b_port_hold_${tag}_0/A] -scenes $scene -digits 1 >> $reports/patch_port_hold.rpt
+  }
+}
 
 write_db $::env(OUT)/patch.odb
