@@ -80,8 +80,9 @@ Checks of the revision
      - ``SIGNOFF PASS lsu_req-eco: 28 passed``: setup +0.2 ps (``out_complete[13]`` to
        ``u_lanes.failing[3]``, a base input-budget path, +1.9 ps in the base), hold +3.9 ps, IR drop 0.18%,
        6.82 mW, frozen with 0 changes outside the new flops, ``cells_added`` 222, ``cells_moved`` 0
-   * - ``hudson_lsu-eco``
-     - not run yet; its GDS is merged with the patched partition
+   * - ``hudson_lsu-eco`` (after commit 3984682)
+     - ``SIGNOFF FAIL``, on ``slack`` alone: hold ``apb_pwdata[1]`` to ``u_req/apb_pwdata[1]``, -47 ps at SS,
+       -39 ps at TT, -33 ps at FF, 2 endpoints; every other check passed. Repaired in run 22
 
 The ECO tests run inside ``clash`` and ``apb``, since the bench already has twelve runs. On the base RTL the
 clashing load behind a stream of loads returned 140 cycles after its store against a bound of 27, and with

@@ -384,3 +384,45 @@ DRC have figures only where a run reached the clock tree and routing.
      - 0
      - ``SIGNOFF PASS``; ECO A 73 and ECO B 149 cells added, none moved; flat +22.8 / +6.8 ps, release
        loop +22.8 ps; ``lsu_req-base`` passed again with the same figures
+   * - 21-eco-revision
+     - 45e0aa0
+     - sign-off
+     - ``hudson_lsu-eco``
+     - +72.6
+     - 0
+     - -47.2
+     - 0
+     - 0
+     - ``SIGNOFF FAIL`` on ``slack`` alone: hold into ``u_req/apb_pwdata[1]``, a pin the base leaves unread
+   * - 22-eco-top-hold
+     - 7e44dd1
+     - sign-off
+     - ``lsu_req-eco``
+     - +4.4
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - ``SIGNOFF PASS``; ECO A 73 and ECO B 194 cells added (45 hold buffers on the APB inputs), none moved;
+       flat +21.7 / +6.2 ps, release loop +21.7 ps
+   * - 22-eco-top-hold
+     - 7e44dd1
+     - sign-off
+     - ``lsu_bank-eco``
+     - +28.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - ``SIGNOFF PASS``; run again on this machine, for the top's ``levels``, with the figures of run 21
+   * - 22-eco-top-hold
+     - 7e44dd1
+     - sign-off
+     - ``hudson_lsu-eco``
+     - +72.6
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - ``SIGNOFF PASS``, with ``frozen`` and ``levels``; 92.7 mW, IR drop 2.19%; the first full run on this
+       machine stopped in ``power``, ``ir`` and ``levels`` for want of the bank's revision report

@@ -9,15 +9,16 @@ and the bank partition `lsu_bank`, placed four times with 10 SRAMs each.
 
 ![The routed top level: the L outline with the four banks, the request strip and the top's strips](doc/images/hudson_lsu_final.png)
 
-**State: the base revision is signed off at every level (runs 20 and 21); the ECO revision is built and
-signed off at the partitions, and its top run is open (run 21).** Run 20 signed off each level of the base
-design with `SIGNOFF PASS`. Run 21 rebuilt every base level from the checkout with the same figures, passed
-the bank and request partitions' full runs again under the variant configurations (`NAME-base`), and built
-the ECO revision: ECO A (store priority) and ECO B (one slot per bank access) as RTL and bench patches in
-`eco/`, and their patch logic added by script to the routed request partition, with no base cell moved.
-Figures come from run 20 (the layouts built from commit aebeb79), unless a row names run 21 (the layouts
-of commit 45e0aa0, which rebuilds the base layouts unchanged). The runs are recorded in `runs/`, with
-excerpts in `runs/20-owed-fills.rst` and `runs/21-eco-revision.rst`.
+**State: both revisions are signed off at every level: the base in runs 20 and 21, the ECO revision in
+runs 21 and 22.** Run 20 signed off each level of the base design with `SIGNOFF PASS`. Run 21 rebuilt every
+base level from the checkout with the same figures, passed the bank and request partitions' full runs again
+under the variant configurations (`NAME-base`), and built the ECO revision: ECO A (store priority) and ECO B
+(one slot per bank access) as RTL and bench patches in `eco/`, and their patch logic added by script to the
+routed request partition, with no base cell moved. Run 22 signed off the revision's request partition and
+top. Figures come from run 20 (the layouts built from commit aebeb79), unless a row names run 22 (the
+layouts of commit 7e44dd1, which rebuilds the base layouts unchanged and patches the request partition).
+The runs are recorded in `runs/`, with excerpts in `runs/20-owed-fills.rst`, `runs/21-eco-revision.rst`
+and `runs/22-eco-top-hold.rst`.
 
 | target (specification) | measured | source |
 | --- | --- | --- |
@@ -37,8 +38,8 @@ excerpts in `runs/20-owed-fills.rst` and `runs/21-eco-revision.rst`.
 | scan chains of at most 300 flops, one clock domain each | 16 chains of 197 to 198 (bank), 32 of 45 to 270 (request), 8 of 279 to 280 (top); the shift test passes through all 104 chains (19,128 bits) | `make scan-shift-LEVEL`, run 20 |
 | coverage 90% of lines and branches | 100% and 100% (bank), 99.4% and 98.6% (request), 99.6% and 99.2% (top) | sign-off `coverage`, run 20 |
 | mutants (85% of 30, 70% of 20 control) | bank 90% and 95%, request 93% and 100%, top 97% and 100% | sign-off `mutants`, run 20 |
-| ECO revision: at most 200 cells added and 500 moved per ECO and level; macros, outlines, pins and clock tree kept | request partition: ECO A 73 cells (5 flops), ECO B 149 cells (3 flops), no base cell moved, resized or removed; the bank and the top's own layout unchanged | `make count-eco`, sign-off `frozen`, run 21 |
-| ECO revision equal to the changed RTL, at the same targets | patched netlist equal to the ECO RTL; flat setup +22.8 ps, hold +6.8 ps, release loop +22.8 ps (the ECO terms spend 93.7 ps of its reserve); `lsu_bank-eco` and `lsu_req-eco` `SIGNOFF PASS`, setup +0.2 ps and hold +3.9 ps in the request partition | `make equiv-eco`, `make flat-timing-eco`, sign-off, run 21 |
+| ECO revision: at most 200 cells added and 500 moved per ECO and level; macros, outlines, pins and clock tree kept | request partition: ECO A 73 cells (5 flops), ECO B 194 cells (3 flops, 45 hold buffers on the APB inputs it reads), no base cell moved, resized or removed; the bank and the top's own layout unchanged | `make count-eco`, sign-off `frozen`, run 22 |
+| ECO revision equal to the changed RTL, at the same targets | patched netlist equal to the ECO RTL; flat setup +21.7 ps, hold +6.2 ps, release loop +21.7 ps (the ECO terms spend 94.8 ps of its reserve); `lsu_bank-eco`, `lsu_req-eco` and `hudson_lsu-eco` `SIGNOFF PASS`: setup +4.4 ps and hold +4.3 ps in the request partition, setup +72.6 ps and hold +11.5 ps at the top | `make equiv-eco`, `make flat-timing-eco`, sign-off, run 22 |
 
 ## RTL and outlines
 
@@ -81,13 +82,18 @@ the fill strip runs the whole height at the outer edge).
   its last ECO stage cleared them in two rounds of moves. Its full `signoff run` passes every check, with
   `levels` reading both partitions' own passing runs, and its power (92.7 mW) and static drop (2.19% on the
   bump sources) count every partition with its own run's power.
-- The ECO revision (run 21): ECO A and ECO B in `eco/rtl.patch`, their tests in `eco/tb.patch` (inside the
-  `clash` and `apb` runs, failing on the base RTL), and `flow/eco_patch.tcl`, which adds the mapped patch
-  logic to the routed request partition with its new flops on existing clock leaves and scan chains. The
-  patched netlist is proved equal to the ECO RTL, its scan chains shift, its reset check passes, and
-  `lsu_bank-eco` and `lsu_req-eco` pass their full runs with `SIGNOFF PASS` (the request partition: setup
-  +0.2 ps on the base's `out_complete` input budget, hold +3.9 ps, IR drop 0.18%, 6.82 mW, 222 cells added
-  and none moved).
+- The ECO revision (runs 21 and 22): ECO A and ECO B in `eco/rtl.patch`, their tests in `eco/tb.patch`
+  (inside the `clash` and `apb` runs, failing on the base RTL), and `flow/eco_patch.tcl`, which adds the
+  mapped patch logic to the routed request partition with its new flops on existing clock leaves and scan
+  chains. Each APB input that the patch reads reaches the patch's loads through hold buffers (six for
+  `apb_pwdata[1]`, which the base leaves unread, three for the others), so that no APB pin's hold
+  requirement in the patched views exceeds the base's, against which the top's wires were repaired; the
+  core reset's rose by 10 ps at FF, and the top meets it. The patched netlist is proved equal to the ECO
+  RTL, its scan chains shift, its reset check passes, and every level passes its full run with
+  `SIGNOFF PASS`: `lsu_bank-eco` (runs 21 and 22), `lsu_req-eco` (run 22: setup +4.4 ps on the base's
+  `out_complete` input budget, hold +4.3 ps, IR drop 0.18%, 6.82 mW, 267 cells added and none moved) and
+  `hudson_lsu-eco` (run 22: setup +72.6 ps, hold +11.5 ps, 92.7 mW, IR drop 2.19% on the bump sources,
+  with `frozen` and `levels`).
 - Flat timing across the hierarchy in both modes at SS and FF (`make flat-timing`): setup +40.4 ps (the hit
   exchange from `u_bank1` into an SRAM of `u_bank3`), hold +11.3 ps, release loop +116.5 ps (run 20). A
   negative worst slack, or a release loop under 100 ps, fails it.
@@ -115,13 +121,11 @@ the fill strip runs the whole height at the outer edge).
   at the ports (the banks leave their sweep together, and `ask_misses` is read only while a counter read
   waits) with no test or proof, and in the top's run the condition at `rtl/lsu_lanes.sv` line 533 stuck at
   0, which no test catches yet.
-- The ECO revision's top fails its full run (`hudson_lsu-eco`, after run 21's commit 3984682) on hold alone:
-  `apb_pwdata[1] to u_req/apb_pwdata[1]` at -47 ps (SS) to -33 ps (FF), 2 endpoints. The base partition
-  left `apb_pwdata[1]` unread, so the top wire to it has no hold delay, and the patched partition's view
-  now gives that pin a hold check. Every other check, `levels` and `frozen` included, passed. The fix is a
-  hold buffer on that input inside the patch or at the top. The base top's run was repeated in run 21 only
-  for `lock`, `design` and `levels`. The revision's GDS of the top is merged, and its flat
-  timing, scan shift and reset checks pass.
+- Flat timing counts the APB inputs from the mean `pclk` arrival at the registers inside `u_req`, about
+  50 ps (FF) later than the top's run, which sees no `pclk` register of its own; so flat timing did not show
+  the top's hold miss on those pins in run 21 (`runs/22-eco-top-hold.rst`). The top's run is the check there.
+- The base top's full run was last made in run 20; runs 21 and 22 rebuilt its layout with the same figures,
+  and run 21 repeated only its `lock`, `design` and `levels` checks.
 - `make signoff` exists but has not been run whole from a clean checkout; the level runs and own checks it
   calls were run one by one in run 21.
 - The ECO tests run only at 8 slots, the protocol models do not model either ECO, and the revision has had
