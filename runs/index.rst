@@ -426,3 +426,33 @@ DRC have figures only where a run reached the clock tree and routing.
      - 0
      - ``SIGNOFF PASS``, with ``frozen`` and ``levels``; 92.7 mW, IR drop 2.19%; the first full run on this
        machine stopped in ``power``, ``ir`` and ``levels`` for want of the bank's revision report
+   * - 23-base-signoff
+     - ad54804
+     - sign-off
+     - ``lsu_bank-base``
+     - +28.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - ``SIGNOFF PASS``; the figures of run 20, record rows unchanged
+   * - 23-base-signoff
+     - ad54804
+     - sign-off
+     - ``lsu_req-base``
+     - +1.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - ``SIGNOFF PASS``; the figures of run 20, record rows unchanged
+   * - 23-base-signoff
+     - ad54804
+     - sign-off
+     - ``hudson_lsu-base``
+     - +72.6
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - ``SIGNOFF PASS``, with ``levels``; the figures of run 20, record rows unchanged

@@ -1,0 +1,42 @@
+Base levels signed off again on the current layouts
+===================================================
+
+This run repeats the full sign-off run of every base level, which had last passed whole at the top in
+run 20. Every level of both revisions was built again from the checkout at commit ad54804 on a new
+machine, at the thread counts that ``flow/flow.mk`` pins, with version 1.6d of the sign-off command. The
+runs were made one at a time with ``-j 4 --record``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - wall time
+   * - ``lsu_bank-base``
+     - ``SIGNOFF PASS lsu_bank-base: 27 passed``; setup +28.1 ps, hold +9.0 ps, 20.26 mW
+     - 25 min
+   * - ``lsu_req-base``
+     - ``SIGNOFF PASS lsu_req-base: 26 passed``; setup +1.9 ps, hold +6.7 ps, 6.80 mW
+     - 42 min
+   * - ``hudson_lsu-base``
+     - ``SIGNOFF PASS hudson_lsu-base: 29 passed``, with ``levels`` reading both partitions' runs above:
+       setup +72.6 ps, hold +11.5 ps, 92.71 mW; the DRC deck read 174 of the die's 868 windows; the
+       mutants' one survivor is the condition at ``rtl/lsu_lanes.sv`` line 533
+     - 55 min
+
+Each run wrote its figures to ``signoff.csv`` (17 and 18 figures a level), and none of the rows changed:
+the figures are those of run 20. The top's run took 11.5 GB at most.
+
+On the same build, the ECO revision's own checks gave the figures of run 22: ``eco_count: PASS`` (ECO A 73,
+ECO B 194 cells, no base cell moved, resized or removed), ``Verdict: EQUIVALENT``, ``SCAN SHIFT PASS: 104
+chains, 19120 bits``, ``RESET CHECK PASS`` for ``lsu_req`` and ``hudson_lsu``, and flat timing with setup
++21.7 ps, hold +6.2 ps and release loop +21.7 ps.
+
+Not run
+-------
+
+The ECO revision's full sign-off runs were not repeated on this build; they passed in run 22 on layouts
+built from the same flow. ``make signoff`` was not run as one command.

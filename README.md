@@ -9,16 +9,16 @@ and the bank partition `lsu_bank`, placed four times with 10 SRAMs each.
 
 ![The routed top level: the L outline with the four banks, the request strip and the top's strips](doc/images/hudson_lsu_final.png)
 
-**State: both revisions are signed off at every level: the base in runs 20 and 21, the ECO revision in
-runs 21 and 22.** Run 20 signed off each level of the base design with `SIGNOFF PASS`. Run 21 rebuilt every
-base level from the checkout with the same figures, passed the bank and request partitions' full runs again
-under the variant configurations (`NAME-base`), and built the ECO revision: ECO A (store priority) and ECO B
-(one slot per bank access) as RTL and bench patches in `eco/`, and their patch logic added by script to the
-routed request partition, with no base cell moved. Run 22 signed off the revision's request partition and
-top. Figures come from run 20 (the layouts built from commit aebeb79), unless a row names run 22 (the
-layouts of commit 7e44dd1, which rebuilds the base layouts unchanged and patches the request partition).
-The runs are recorded in `runs/`, with excerpts in `runs/20-owed-fills.rst`, `runs/21-eco-revision.rst`
-and `runs/22-eco-top-hold.rst`.
+**State: both revisions are signed off at every level: the base in runs 20 and 23, the ECO revision in
+runs 21 and 22.** Run 20 signed off each level of the base design with `SIGNOFF PASS`. Run 21 built the ECO
+revision: ECO A (store priority) and ECO B (one slot per bank access) as RTL and bench patches in `eco/`,
+and their patch logic added by script to the routed request partition, with no base cell moved. Run 22
+signed off the revision's request partition and top. Run 23 rebuilt every level of both revisions from the
+checkout at commit ad54804, and passed each base level's full run again with the figures of run 20. Figures
+come from run 20 (the layouts built from commit aebeb79, which later commits rebuild unchanged), unless a
+row names run 22 (the layouts of commit 7e44dd1, which patches the request partition). The runs are
+recorded in `runs/`, with excerpts in `runs/20-owed-fills.rst`, `runs/21-eco-revision.rst`,
+`runs/22-eco-top-hold.rst` and `runs/23-base-signoff.rst`.
 
 | target (specification) | measured | source |
 | --- | --- | --- |
@@ -73,15 +73,15 @@ the fill strip runs the whole height at the outer edge).
   sources on the strap segments under 16 um bumps on a 50 um pitch. The SRAMs' setup and hold checks carry
   the same 10% derate as their delays.
 - The bank partition: its bus pins span its whole edge, it routes with no violations, and its full
-  `signoff run` passes every check (run 20).
+  `signoff run` passes every check (runs 20 and 23).
 - The request partition: placed at 0.58, sized at global route on the failing paths alone, and its release
   loop held to the period less 100 ps in layout; it routes with no violation and its full `signoff run`
-  passes every check, the constraint audit over its 5,100 ports included (run 20).
+  passes every check, the constraint audit over its 5,100 ports included (runs 20 and 23).
 - The top routes with no violation on the partitions' new views (run 20): its ECO left 41 router
   violations at the notch corner, where the slew buffers of `u_bank0`'s fill wires stand close together, and
-  its last ECO stage cleared them in two rounds of moves. Its full `signoff run` passes every check, with
-  `levels` reading both partitions' own passing runs, and its power (92.7 mW) and static drop (2.19% on the
-  bump sources) count every partition with its own run's power.
+  its last ECO stage cleared them in two rounds of moves. Its full `signoff run` passes every check (runs 20
+  and 23), with `levels` reading both partitions' own passing runs, and its power (92.7 mW) and static drop
+  (2.19% on the bump sources) count every partition with its own run's power.
 - The ECO revision (runs 21 and 22): ECO A and ECO B in `eco/rtl.patch`, their tests in `eco/tb.patch`
   (inside the `clash` and `apb` runs, failing on the base RTL), and `flow/eco_patch.tcl`, which adds the
   mapped patch logic to the routed request partition with its new flops on existing clock leaves and scan
@@ -90,10 +90,10 @@ the fill strip runs the whole height at the outer edge).
   requirement in the patched views exceeds the base's, against which the top's wires were repaired; the
   core reset's rose by 10 ps at FF, and the top meets it. The patched netlist is proved equal to the ECO
   RTL, its scan chains shift, its reset check passes, and every level passes its full run with
-  `SIGNOFF PASS`: `lsu_bank-eco` (runs 21 and 22), `lsu_req-eco` (run 22: setup +4.4 ps on the base's
-  `out_complete` input budget, hold +4.3 ps, IR drop 0.18%, 6.82 mW, 267 cells added and none moved) and
-  `hudson_lsu-eco` (run 22: setup +72.6 ps, hold +11.5 ps, 92.7 mW, IR drop 2.19% on the bump sources,
-  with `frozen` and `levels`).
+  `SIGNOFF PASS`: `lsu_bank-eco` (runs 21 and 22), `lsu_req-eco` (run 22; its setup slack is the base's
+  `out_complete` input budget, and it reads an IR drop of 0.18% and 6.82 mW) and `hudson_lsu-eco` (run 22,
+  with `frozen` and `levels`; 92.7 mW, IR drop 2.19% on the bump sources). Slack figures are in the table
+  above.
 - Flat timing across the hierarchy in both modes at SS and FF (`make flat-timing`): setup +40.4 ps (the hit
   exchange from `u_bank1` into an SRAM of `u_bank3`), hold +11.3 ps, release loop +116.5 ps (run 20). A
   negative worst slack, or a release loop under 100 ps, fails it.
@@ -121,13 +121,11 @@ the fill strip runs the whole height at the outer edge).
   at the ports (the banks leave their sweep together, and `ask_misses` is read only while a counter read
   waits) with no test or proof, and in the top's run the condition at `rtl/lsu_lanes.sv` line 533 stuck at
   0, which no test catches yet.
-- Flat timing counts the APB inputs from the mean `pclk` arrival at the registers inside `u_req`, about
-  50 ps (FF) later than the top's run, which sees no `pclk` register of its own; so flat timing did not show
-  the top's hold miss on those pins in run 21 (`runs/22-eco-top-hold.rst`). The top's run is the check there.
-- The base top's full run was last made in run 20; runs 21 and 22 rebuilt its layout with the same figures,
-  and run 21 repeated only its `lock`, `design` and `levels` checks.
+- Flat timing counts the APB inputs from the mean `pclk` arrival at the registers inside `u_req`; the top's
+  run sees no `pclk` register of its own and counts them from 0. On those pins flat timing therefore reads
+  hold about 50 ps (FF) looser than the top's run, which is the check there (`runs/22-eco-top-hold.rst`).
 - `make signoff` exists but has not been run whole from a clean checkout; the level runs and own checks it
-  calls were run one by one in run 21.
+  calls were run one by one in runs 21 to 23.
 - The ECO tests run only at 8 slots, the protocol models do not model either ECO, and the revision has had
   no independent design review of its own.
 - Not started: the hand-off views and pin orders of either revision.
