@@ -1,8 +1,8 @@
-Base levels signed off again on the current layouts
-===================================================
+Every level of both revisions signed off again on the current layouts
+=====================================================================
 
-This run repeats the full sign-off run of every base level, which had last passed whole at the top in
-run 20. Every level of both revisions was built again from the checkout at commit ad54804 on a new
+This run repeats the full sign-off run of every level of both revisions. The base top had last passed
+whole in run 20. Every level of both revisions was built again from the checkout at commit ad54804 on a new
 machine, at the thread counts that ``flow/flow.mk`` pins, with version 1.6d of the sign-off command. The
 runs were made one at a time with ``-j 4 --record``.
 
@@ -35,8 +35,31 @@ ECO B 194 cells, no base cell moved, resized or removed), ``Verdict: EQUIVALENT`
 chains, 19120 bits``, ``RESET CHECK PASS`` for ``lsu_req`` and ``hudson_lsu``, and flat timing with setup
 +21.7 ps, hold +6.2 ps and release loop +21.7 ps.
 
+The ECO revision's three full runs followed, one at a time, with the same options:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - wall time
+   * - ``lsu_bank-eco``
+     - ``SIGNOFF PASS lsu_bank-eco: 28 passed``; the figures of run 22
+     - 34 min
+   * - ``lsu_req-eco``
+     - ``SIGNOFF PASS lsu_req-eco: 28 passed``, with ``frozen``; the figures of run 22, with the base's two
+       surviving mutants
+     - 39 min
+   * - ``hudson_lsu-eco``
+     - ``SIGNOFF PASS hudson_lsu-eco: 30 passed``, with ``frozen`` and ``levels`` reading both partitions'
+       revision runs above; the figures of run 22
+     - 60 min
+
+None of their rows in ``signoff.csv`` changed either.
+
 Not run
 -------
 
-The ECO revision's full sign-off runs were not repeated on this build; they passed in run 22 on layouts
-built from the same flow. ``make signoff`` was not run as one command.
+``make signoff`` was not run as one command; the level runs above and the ECO revision's own checks were
+run one by one on the same build, but the base's own checks (``make figures``, the base flat timing and the
+base reset checks) were not repeated.

@@ -456,3 +456,33 @@ DRC have figures only where a run reached the clock tree and routing.
      - 0
      - 0
      - ``SIGNOFF PASS``, with ``levels``; the figures of run 20, record rows unchanged
+   * - 23-base-signoff
+     - 89c7755
+     - sign-off
+     - ``lsu_bank-eco``
+     - +28.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - ``SIGNOFF PASS``; the figures of run 22, record rows unchanged
+   * - 23-base-signoff
+     - 89c7755
+     - sign-off
+     - ``lsu_req-eco``
+     - +4.4
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - ``SIGNOFF PASS``, with ``frozen``; the figures of run 22, record rows unchanged
+   * - 23-base-signoff
+     - 89c7755
+     - sign-off
+     - ``hudson_lsu-eco``
+     - +72.6
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - ``SIGNOFF PASS``, with ``frozen`` and ``levels``; the figures of run 22, record rows unchanged

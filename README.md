@@ -10,11 +10,11 @@ and the bank partition `lsu_bank`, placed four times with 10 SRAMs each.
 ![The routed top level: the L outline with the four banks, the request strip and the top's strips](doc/images/hudson_lsu_final.png)
 
 **State: both revisions are signed off at every level: the base in runs 20 and 23, the ECO revision in
-runs 21 and 22.** Run 20 signed off each level of the base design with `SIGNOFF PASS`. Run 21 built the ECO
+runs 22 and 23.** Run 20 signed off each level of the base design with `SIGNOFF PASS`. Run 21 built the ECO
 revision: ECO A (store priority) and ECO B (one slot per bank access) as RTL and bench patches in `eco/`,
 and their patch logic added by script to the routed request partition, with no base cell moved. Run 22
 signed off the revision's request partition and top. Run 23 rebuilt every level of both revisions from the
-checkout at commit ad54804, and passed each base level's full run again with the figures of run 20. Figures
+checkout at commit ad54804, and passed every level's full run again, with the figures of runs 20 and 22. Figures
 come from run 20 (the layouts built from commit aebeb79, which later commits rebuild unchanged), unless a
 row names run 22 (the layouts of commit 7e44dd1, which patches the request partition). The runs are
 recorded in `runs/`, with excerpts in `runs/20-owed-fills.rst`, `runs/21-eco-revision.rst`,
@@ -82,7 +82,7 @@ the fill strip runs the whole height at the outer edge).
   its last ECO stage cleared them in two rounds of moves. Its full `signoff run` passes every check (runs 20
   and 23), with `levels` reading both partitions' own passing runs, and its power (92.7 mW) and static drop
   (2.19% on the bump sources) count every partition with its own run's power.
-- The ECO revision (runs 21 and 22): ECO A and ECO B in `eco/rtl.patch`, their tests in `eco/tb.patch`
+- The ECO revision (runs 21 to 23): ECO A and ECO B in `eco/rtl.patch`, their tests in `eco/tb.patch`
   (inside the `clash` and `apb` runs, failing on the base RTL), and `flow/eco_patch.tcl`, which adds the
   mapped patch logic to the routed request partition with its new flops on existing clock leaves and scan
   chains. Each APB input that the patch reads reaches the patch's loads through hold buffers (six for
@@ -90,10 +90,10 @@ the fill strip runs the whole height at the outer edge).
   requirement in the patched views exceeds the base's, against which the top's wires were repaired; the
   core reset's rose by 10 ps at FF, and the top meets it. The patched netlist is proved equal to the ECO
   RTL, its scan chains shift, its reset check passes, and every level passes its full run with
-  `SIGNOFF PASS`: `lsu_bank-eco` (runs 21 and 22), `lsu_req-eco` (run 22; its setup slack is the base's
-  `out_complete` input budget, and it reads an IR drop of 0.18% and 6.82 mW) and `hudson_lsu-eco` (run 22,
-  with `frozen` and `levels`; 92.7 mW, IR drop 2.19% on the bump sources). Slack figures are in the table
-  above.
+  `SIGNOFF PASS`: `lsu_bank-eco` (runs 21 to 23), `lsu_req-eco` (runs 22 and 23; its setup slack is the
+  base's `out_complete` input budget, and it reads an IR drop of 0.18% and 6.82 mW) and `hudson_lsu-eco`
+  (runs 22 and 23, with `frozen` and `levels`; 92.7 mW, IR drop 2.19% on the bump sources). Slack figures
+  are in the table above.
 - Flat timing across the hierarchy in both modes at SS and FF (`make flat-timing`): setup +40.4 ps (the hit
   exchange from `u_bank1` into an SRAM of `u_bank3`), hold +11.3 ps, release loop +116.5 ps (run 20). A
   negative worst slack, or a release loop under 100 ps, fails it.
