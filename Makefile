@@ -71,20 +71,44 @@ ci-floorplan: ci-flow
 ci-scan: ci-flow
 	$(MAKE) scan-shift-lsu_bank
 
-# Every level of both revisions from the checkout to GDS, then one whole sign-off run at a time and the
-# project's own checks. It runs outside CI, and the list it ends with is the next work.
+# Every level of both revisions from the checkout to GDS, each whole sign-off run in turn, then the
+# project's own checks. It runs outside CI. The sign-off runs wait for one another and for their own
+# level's layout, not for the others', so under make -j the partitions' runs go on while the top is laid
+# out. A run that fails does not stop the runs after it; the last step names every run and check that
+# did not pass, and then exits 1.
+SIGNOFF_RUNS := lsu_bank-base lsu_req-base lsu_bank-eco lsu_req-eco hudson_lsu-base hudson_lsu-eco
+SIGNOFF_STATUS := $(BUILD)/signoff/status
 SIGNOFF_OWN_CHECKS := flat-timing flat-timing-eco check-floorplan layout-figures clock-figures \
   scan-shift-hudson_lsu scan-shift-eco count-eco equiv-eco \
   reset-check-lsu_bank-final reset-check-lsu_req-place reset-check-hudson_lsu-place \
   reset-check-lsu_req-eco reset-check-hudson_lsu-eco
 
-signoff: power-views finish-hudson_lsu eco-revision
+# what each run reads, and the run before it
+SIGNOFF_NEEDS_lsu_bank-base := power-views synth-lsu_bank finish-lsu_bank
+SIGNOFF_NEEDS_lsu_req-base := power-views synth-lsu_req finish-lsu_req signoff-lsu_bank-base
+SIGNOFF_NEEDS_lsu_bank-eco := power-views eco-src patch-lsu_bank signoff-lsu_req-base
+SIGNOFF_NEEDS_lsu_req-eco := power-views synth-eco patch-lsu_req patch-chains signoff-lsu_bank-eco
+SIGNOFF_NEEDS_hudson_lsu-base := power-views synth-hudson_lsu model-lsu_bank model-lsu_req finish-hudson_lsu \
+  signoff-lsu_req-eco
+SIGNOFF_NEEDS_hudson_lsu-eco := power-views eco-revision signoff-hudson_lsu-base
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_RUNS))
+
+# $(1) is the level, $(2) the revision; the run's exit status goes to the status folder
+define signoff_level_run
+signoff-$(1)-$(2): $$(SIGNOFF_NEEDS_$(1)-$(2))
+	@mkdir -p $$(SIGNOFF_STATUS)
+	@rm -f $$(SIGNOFF_STATUS)/$(1)-$(2)
+	@echo "signoff run: $(1)-$(2)"
+	@{ $$(SIGNOFF) run signoff/$(1)$(if $(filter eco,$(2)),-eco).toml $(if $(filter eco,$(2)),$$(ECO_SIGNOFF_VARS)) -j $$(THREADS); \
+	  echo $$$$? > $$(SIGNOFF_STATUS)/$(1)-$(2); } 2>&1 | tee $$(SIGNOFF_STATUS)/$(1)-$(2).log
+endef
+$(foreach level,$(SIGNOFF_LEVELS),$(foreach revision,base eco,$(eval $(call signoff_level_run,$(level),$(revision)))))
+
+signoff: $(addprefix signoff-,$(SIGNOFF_RUNS))
 	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || failed="$$failed $$level-base"; \
-	done; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level-eco.toml $(ECO_SIGNOFF_VARS) -j $(THREADS) || failed="$$failed $$level-eco"; \
+	for run in $(SIGNOFF_RUNS); do \
+	  [ "$$(cat $(SIGNOFF_STATUS)/$$run 2>/dev/null)" = 0 ] || failed="$$failed $$run"; \
 	done; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \

@@ -47,6 +47,8 @@ PNR_RUN = $(if $(PNR_CMD),$(PNR_CMD),$(error PNR_CMD is not set; the tool settin
 .PHONY: $(foreach level,$(FLOW_LEVELS),floorplan-$(level) place-$(level) model-$(level) image-$(level) check-floorplan-$(level))
 .PHONY: floorplan images final-images check-floorplan-bad-case
 
+# each level's floorplan reads its netlist, which synthesis writes unless another is named
+$(foreach level,$(FLOW_LEVELS),$(eval floorplan-$(level): $(NETLIST_$(level))))
 floorplan-lsu_req: floorplan-lsu_bank
 floorplan-hudson_lsu: model-lsu_bank model-lsu_req
 
