@@ -486,3 +486,73 @@ DRC have figures only where a run reached the clock tree and routing.
      - 0
      - 0
      - ``SIGNOFF PASS``, with ``frozen`` and ``levels``; the figures of run 22, record rows unchanged
+   * - 24-make-signoff
+     - 732f998
+     - sign-off
+     - ``lsu_bank-base``
+     - +28.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - ``SIGNOFF PASS`` under ``make signoff`` from a clean checkout; the figures of run 20
+   * - 24-make-signoff
+     - 732f998
+     - sign-off
+     - ``lsu_req-base``
+     - +1.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - ``SIGNOFF PASS`` under ``make signoff``; the figures of run 20
+   * - 24-make-signoff
+     - 732f998
+     - sign-off
+     - ``lsu_bank-eco``
+     - +28.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - ``SIGNOFF PASS`` under ``make signoff``; the figures of run 22
+   * - 24-make-signoff
+     - 732f998
+     - sign-off
+     - ``lsu_req-eco``
+     - +4.4
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - ``SIGNOFF PASS``, with ``frozen``, under ``make signoff``; the figures of run 22
+   * - 24-make-signoff
+     - 732f998
+     - sign-off
+     - ``hudson_lsu-base``
+     - +72.6
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - ``SIGNOFF PASS``, with ``levels``, under ``make signoff``; the figures of run 20
+   * - 24-make-signoff
+     - 732f998
+     - sign-off
+     - ``hudson_lsu-eco``
+     - +72.6
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - ``SIGNOFF PASS``, with ``frozen`` and ``levels``, under ``make signoff``; the figures of run 22
+   * - 24-make-signoff
+     - 732f998
+     - sign-off
+     - all
+     -
+     -
+     -
+     -
+     -
+     - ``make signoff`` exits 2: own checks ``check-floorplan`` (request placed at 46.3% utilization) and ``layout-figures`` (bank routed at 53.2%) miss

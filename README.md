@@ -9,16 +9,19 @@ and the bank partition `lsu_bank`, placed four times with 10 SRAMs each.
 
 ![The routed top level: the L outline with the four banks, the request strip and the top's strips](doc/images/hudson_lsu_final.png)
 
-**State: both revisions are signed off at every level: the base in runs 20 and 23, the ECO revision in
-runs 22 and 23.** Run 20 signed off each level of the base design with `SIGNOFF PASS`. Run 21 built the ECO
+**State: both revisions are signed off at every level: the base in runs 20, 23 and 24, the ECO revision in
+runs 22 to 24.** Run 20 signed off each level of the base design with `SIGNOFF PASS`. Run 21 built the ECO
 revision: ECO A (store priority) and ECO B (one slot per bank access) as RTL and bench patches in `eco/`,
 and their patch logic added by script to the routed request partition, with no base cell moved. Run 22
 signed off the revision's request partition and top. Run 23 rebuilt every level of both revisions from the
-checkout at commit ad54804, and passed every level's full run again, with the figures of runs 20 and 22. Figures
+checkout at commit ad54804, and passed every level's full run again, with the figures of runs 20 and 22. Run 24
+was `make signoff` on a clean checkout of commit 732f998: it built both revisions, passed all six full runs
+with the same figures, and then ended with exit status 2, because two of the project's own checks miss the
+utilization targets (see Open). Figures
 come from run 20 (the layouts built from commit aebeb79, which later commits rebuild unchanged), unless a
 row names run 22 (the layouts of commit 7e44dd1, which patches the request partition). The runs are
 recorded in `runs/`, with excerpts in `runs/20-owed-fills.rst`, `runs/21-eco-revision.rst`,
-`runs/22-eco-top-hold.rst` and `runs/23-base-signoff.rst`.
+`runs/22-eco-top-hold.rst`, `runs/23-base-signoff.rst` and `runs/24-make-signoff.rst`.
 
 | target (specification) | measured | source |
 | --- | --- | --- |
@@ -28,7 +31,7 @@ recorded in `runs/`, with excerpts in `runs/20-owed-fills.rst`, `runs/21-eco-rev
 | four accesses per cycle on unit-stride 8-byte streams | 4.000 (aligned and unaligned loads and stores, 16-byte-stride stores), also at 6 and 12 slots | `+test=workload`, `make bench-slots` |
 | load latency at most 11 cycles | 10 (8 for an isolated hit) | testbench, every run |
 | port budgets 390 / 445 / 610 ps and 4 ns | constrained with `at_mean_arrival`; partition budgets in `constraints/budgets.rst` | sign-off `sdc`, `constrained` |
-| utilization 46% bank, 52% request | 53.2% and 50.9% routed | `make layout-figures`, run 20 |
+| utilization 46% bank, 52% request | routed 53.2% (a miss) and 50.9%; placed 48.1% and 46.3%, both more than 2 points off (misses) | `make layout-figures`, `make check-floorplan`, runs 20 and 24 |
 | plain channels at most 12 um | 11.064 to 11.976 um | top outline, `make layout-figures` |
 | routing layers M1 to M6 (partitions), M1 to M7 (top), supply M8 and M9 | set in the flow; routed within them | sign-off `routing` |
 | static IR drop at most 3% (2.5% top, 0.5% each partition) | bank 0.28%, request 0.18%, top 2.19% on the bump sources with every partition's power | sign-off `ir`, run 20 |
@@ -73,16 +76,16 @@ the fill strip runs the whole height at the outer edge).
   sources on the strap segments under 16 um bumps on a 50 um pitch. The SRAMs' setup and hold checks carry
   the same 10% derate as their delays.
 - The bank partition: its bus pins span its whole edge, it routes with no violations, and its full
-  `signoff run` passes every check (runs 20 and 23).
+  `signoff run` passes every check (runs 20, 23 and 24).
 - The request partition: placed at 0.58, sized at global route on the failing paths alone, and its release
   loop held to the period less 100 ps in layout; it routes with no violation and its full `signoff run`
-  passes every check, the constraint audit over its 5,100 ports included (runs 20 and 23).
+  passes every check, the constraint audit over its 5,100 ports included (runs 20, 23 and 24).
 - The top routes with no violation on the partitions' new views (run 20): its ECO left 41 router
   violations at the notch corner, where the slew buffers of `u_bank0`'s fill wires stand close together, and
-  its last ECO stage cleared them in two rounds of moves. Its full `signoff run` passes every check (runs 20
-  and 23), with `levels` reading both partitions' own passing runs, and its power (92.7 mW) and static drop
+  its last ECO stage cleared them in two rounds of moves. Its full `signoff run` passes every check (runs 20,
+  23 and 24), with `levels` reading both partitions' own passing runs, and its power (92.7 mW) and static drop
   (2.19% on the bump sources) count every partition with its own run's power.
-- The ECO revision (runs 21 to 23): ECO A and ECO B in `eco/rtl.patch`, their tests in `eco/tb.patch`
+- The ECO revision (runs 21 to 24): ECO A and ECO B in `eco/rtl.patch`, their tests in `eco/tb.patch`
   (inside the `clash` and `apb` runs, failing on the base RTL), and `flow/eco_patch.tcl`, which adds the
   mapped patch logic to the routed request partition with its new flops on existing clock leaves and scan
   chains. Each APB input that the patch reads reaches the patch's loads through hold buffers (six for
@@ -90,9 +93,9 @@ the fill strip runs the whole height at the outer edge).
   requirement in the patched views exceeds the base's, against which the top's wires were repaired; the
   core reset's rose by 10 ps at FF, and the top meets it. The patched netlist is proved equal to the ECO
   RTL, its scan chains shift, its reset check passes, and every level passes its full run with
-  `SIGNOFF PASS`: `lsu_bank-eco` (runs 21 to 23), `lsu_req-eco` (runs 22 and 23; its setup slack is the
+  `SIGNOFF PASS`: `lsu_bank-eco` (runs 21 to 24), `lsu_req-eco` (runs 22 to 24; its setup slack is the
   base's `out_complete` input budget, and it reads an IR drop of 0.18% and 6.82 mW) and `hudson_lsu-eco`
-  (runs 22 and 23, with `frozen` and `levels`; 92.7 mW, IR drop 2.19% on the bump sources). Slack figures
+  (runs 22 to 24, with `frozen` and `levels`; 92.7 mW, IR drop 2.19% on the bump sources). Slack figures
   are in the table above.
 - Flat timing across the hierarchy in both modes at SS and FF (`make flat-timing`): setup +40.4 ps (the hit
   exchange from `u_bank1` into an SRAM of `u_bank3`), hold +11.3 ps, release loop +116.5 ps (run 20). A
@@ -105,8 +108,15 @@ the fill strip runs the whole height at the outer edge).
   sign-off reads it, puts the partitions' clock pins about 11 ps later, and on the routed layout of run 20
   the partitions' flops lie from 14.2 ps before (`u_bank2`) to 35.2 ps after (`u_bank3`) the top's
   registers at SS (8.3 ps before to 21.4 ps after at FF), where the specification asks for half a buffer.
-- The bank's routed utilization is 53.2% against the specification's 46% (hold and port buffers; its placed
-  48.1% is a listed miss of the floorplan check, `signoff/pending`).
+- The bank's routed utilization is 53.2% against the specification's 46% (hold and port buffers), so
+  `make layout-figures` fails at `lsu_bank`; its placed 48.1% is a listed miss of the floorplan check
+  (`signoff/pending`).
+- The request partition's placed utilization is 46.3% against the specification's 52% with 2 points
+  allowed, so `make check-floorplan` fails at `lsu_req` (run 24); the routed partition reads 50.9%, within 2
+  points. `make signoff` therefore ends with `make signoff failed at: check-floorplan layout-figures`.
+- The clock figures (`make clock-figures`, run 24) put the clock-pin slew of the bank's SRAMs at 100.6 ps at
+  SS, over the 60 ps that sign-off applies at the typical corner, where the bank's run passes; nothing
+  judges the SS figure.
 - The notch takes 20.9% of the bounding box, against "about a quarter" in the requirements.
 - The routed layouts hold 149,664 cells, 44% over the requirements' 104,000: most of the difference is
   buffers (port buffers at every partition port, hold buffers on the slot bus inputs and on the 512 fill data
@@ -124,8 +134,6 @@ the fill strip runs the whole height at the outer edge).
 - Flat timing counts the APB inputs from the mean `pclk` arrival at the registers inside `u_req`; the top's
   run sees no `pclk` register of its own and counts them from 0. On those pins flat timing therefore reads
   hold about 50 ps (FF) looser than the top's run, which is the check there (`runs/22-eco-top-hold.rst`).
-- `make signoff` exists but has not been run whole from a clean checkout; the level runs and own checks it
-  calls were run one by one in runs 21 to 23.
 - The ECO tests run only at 8 slots, the protocol models do not model either ECO, and the revision has had
   no independent design review of its own.
 - Not started: the hand-off views and pin orders of either revision.
@@ -154,7 +162,7 @@ supply sources against its outline and the bad case of the ECO cell count. Other
 | `make power-views`, `make check-power-sources` | SRAM power views; the top's bump sources against its outline |
 | `make eco-revision` | the ECO revision: patched sources, synthesis, the patch on the routed request partition, views, the top's GDS |
 | `make equiv-eco`, `make scan-shift-eco`, `make count-eco`, `make flat-timing-eco`, `make reset-check-LEVEL-eco` | the project's own checks on the ECO revision |
-| `make signoff` | every level of both revisions to GDS, each `signoff run` in turn, then the project's own checks |
+| `make -j3 signoff` | every level of both revisions from the RTL to GDS, the six full `signoff run`s one at a time (the partitions' runs while the top is laid out), then the project's own checks; about 4.5 hours on 15 cores, and it exits non-zero while any run or check fails (run 24) |
 
 Required tools: the installed `signoff` command (the project's sign-off, configured in `signoff/`), the team's
 synthesis, layout, simulation and equivalence tools (see `tools/README.rst` for versions and which runs each
